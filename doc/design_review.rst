@@ -1,0 +1,156 @@
+.. ==========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ==========================================================================
+
+=========================
+Scilla-VSU design review
+=========================
+
+The plan was reviewed against the requirements by reviewers with no part in
+it, each working concrete cases through it. A second review of the plan gave
+six more cases. Every finding that held is listed in the table below, with
+the fix that the specification (``doc/plan.rst``, ``doc/interface.rst``)
+now carries and the test or run that covers it. Runs named ``test=NAME`` are
+runs of the top-level testbench ``tb/vsu_tb.sv``. The ring and pipeline
+models are described in ``doc/models.rst``.
+
+1 Findings
+==========
+
+The first eight rows come from the first review, the last six from the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Slide up by 9 lanes with beats one cycle apart. A word that wraps in
+       the butterfly needs two hops and meets the next beat's injection in
+       tile 1's eastbound slot 0. Distances 9 to 15, 17 to 23 and 25 to 31
+       collide alike.
+     - serious
+     - Beat spacing from the largest hop count H = ceil(d / LPT): one cycle
+       for H <= 1, H + 1 cycles for H >= 2. The gap after a beat is set by
+       that beat's spacing.
+     - Ring model at d = 1 to 4 on its small ring; ``test=sweep`` at d = 9,
+       12, 17, 25, 28, 31, 32 both ways; assertion in the bench that every
+       word arrives with its data.
+   * - R2
+     - Slide up by 1 followed by slide down by 1: the second operation's
+       local words reach lane 0 before the first one's words through the
+       closure.
+     - serious
+     - Every word is presented a fixed number of cycles after its beat
+       launches, the short paths waiting in a delay line at the output, so
+       no word overtakes another at a lane.
+     - Ring model with operation pairs of different distances and
+       directions; ``test=pairs`` (up 32 then up 1, up 33 then down 1, up 2
+       then up 1, up 1 then down 1) with a per-lane order check.
+   * - R3
+     - Slide up by 32 at SEW 64: holding the carry lanes for one beat puts
+       their words at 14 cycles, with nothing to spare.
+     - serious
+     - The carry lanes take their extra element in the funnel (byte offset
+       0 to 8) and share the word displacement q. Latency counts from each
+       word's own operand words.
+     - ``test=latency``: slides up and down by 31 and 32 and down by 70,
+       ``FIGURE first_word_latency`` held to 14 by the limits.
+   * - R4
+     - Slide down by 64 at SEW 64 needs a fifth beat slot, and slide up by
+       64 never takes its source beat 3, so every later stream is one beat
+       off.
+     - serious
+     - Both directions take and discard source beats with no destination
+       and return destination beats with no source. An operation takes
+       m W + q beat slots, with q saturating at m W.
+     - ``test=align``: slides by 64 at SEW 64, k = VLMAX and k > VLMAX,
+       each followed at once by another operation.
+   * - R5
+     - Segment shift by 32 in 64-element segments runs one beat every 5
+       cycles, 20 cycles a register against 4. No pacing reaches the rate
+       within the link pin budget.
+     - serious
+     - None within the pin budget. The rate is tabulated for every distance
+       and the shortfall for d > 8 is listed as a miss.
+     - ``test=workload`` (``FIGURE register_cycles``, held to 4);
+       ``test=sweep`` checks the tabulated rate and prints
+       ``FIGURE far_register_cycles``.
+   * - R6
+     - Four-hop segment shifts load the tiles' registers once in five
+       cycles, while back-to-back slides within one tile distance load them
+       every cycle.
+     - serious
+     - The workload is back-to-back single-element slides; a second run is
+       the named four-hop peak; static IR is judged at 1.25 times the
+       heavier of the two in each mode.
+     - ``test=workload`` and ``test=peak``; sign-off's power and ir on the
+       workload; the project's IR script at 1.25 times the heavier.
+   * - R7
+     - With ``scan_en`` held constant in every mode, the shift paths behind
+       clock gates are untimed and the enable's own tree is timed nowhere.
+     - serious
+     - ``scan_en`` is free in the capture mode and in the flow's repair
+       constraints, timed as a scan input at 40% of the shift period.
+     - ``signoff run --early`` in capture mode at both levels; a buffer
+       tree on ``scan_en`` in the placed design.
+   * - R8
+     - With a two-flop synchronizer on the fabric reset, a write in the
+       first hclk cycles after release is lost with an OKAY response.
+     - serious
+     - ``ahb_hresetn`` is the fabric's synchronous reset with no
+       synchronizer. The core reset keeps its synchronizer and the core's
+       ports hold ready low until it has ended.
+     - ``test=reset_fabric`` and ``test=reset_core``: each reset alone in
+       mid-traffic and an access in the first cycle after it ends.
+   * - S1
+     - Slide by 32 lanes with the lanes' data late: the top paces beats
+       without knowing when operands arrive, so a late beat launched next to
+       the following one collides on the ring.
+     - serious
+     - Each tile paces from its own actual launches and launches a beat
+       only when every lane of the tile holds its operand words. All tiles
+       see the same valid and descriptor, so they stay in step.
+     - ``test=random`` with random gaps in ``lane_in_valid`` at far
+       distances; the ring model launches beats at arbitrary later cycles.
+   * - S2
+     - Capture with four tester clocks: 100 ps between ``shift_clk0`` and
+       ``shift_clk1`` breaks hold on the links between tile pairs, while
+       sign-off sees them together.
+     - serious
+     - Open. The tester must align the capture edges; the shortfall is
+       listed as a miss.
+     - None yet (listed in ``signoff/pending``).
+   * - S3
+     - Slide down by 128 at SEW 64: the alignment rule and the zero rule
+       disagree on the last two beats.
+     - serious
+     - Beats of a slide down with no source are zeros with byte enables
+       set by vstart and vl; only slide up returns beats with enables low.
+     - ``test=align`` (slide down by 128 at SEW 64).
+   * - S4
+     - Alternating slides up and down by 1: the overtaking wait costs two
+       idle cycles an operation, six cycles a register.
+     - serious
+     - Fixed latency from launch to every lane (R2's fix) removes the wait.
+     - ``test=workload`` alternates up and down; ``FIGURE
+       register_cycles`` held to 4.
+   * - S5
+     - Slide down by 1 at SEW 64: with the funnel of current and previous
+       word, the last destination beat needs a fifth slot.
+     - serious
+     - The slide down funnels the buffer's head word with the word behind
+       it, zero after the group's last word, with one more buffer entry.
+     - ``test=workload`` and ``test=align``.
+   * - S6
+     - Slide by 32 lanes uses one ring direction and runs at 20 cycles a
+       register, 2.5 times the ring's own bound.
+     - moderate
+     - Not built. Using both directions for far slides is listed as a
+       miss with its measured rate.
+     - ``test=sweep`` prints ``FIGURE far_register_cycles``.

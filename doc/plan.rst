@@ -1,0 +1,405 @@
+.. ==========================================================================
+.. plan.rst : Scilla-VSU specification, floorplan and clocking
+.. ==========================================================================
+
+===============================
+Scilla-VSU specification
+===============================
+
+Scilla-VSU is the vector slide and segment-shift unit of a 64-lane vector
+core. It is built in ASAP7 for 1.47 GHz (680 ps) at the SS corner (0.63 V,
+100 C), as eight identical hardened tiles in a row and a top level that
+holds the sequencer, the hazard tracker, the AHB-Lite registers, the clock
+muxes and the ring closure. The ports, operations and registers are
+specified in ``doc/interface.rst``; this document gives the architecture,
+the sizes and margins derived from it, the floorplan and the clocking.
+
+1 Levels and sizes
+==================
+
+The unit has two hardened levels, whose names are used by the limits in
+``signoff/``.
+
+===========  =================  ==========================  ================
+Level        Module             Instances                   Cell estimate
+===========  =================  ==========================  ================
+Tile         ``vsu_tile``       ``u_tile_0`` to ``u_tile_7``  30,000 each
+Top          ``scilla_vsu``     one                         28,000 own
+===========  =================  ==========================  ================
+
+``LANES_PER_TILE`` sets the size. It is 8, which gives N = 64 lanes and
+W = 4 words per lane and register. The first full-size synthesis and the
+resulting cell counts are recorded in ``runs/`` (section 11).
+
+2 Operation
+===========
+
+2.1 Split of a slide
+--------------------
+
+A slide by k' = min(k, VLMAX) elements is split as k' = aN + s with
+0 <= s < N. The destination element i of lane L = i mod N takes the source
+element of lane (L - s) mod N for a slide up, one slot lower by a, or by
+a + 1 where the lane index wraps (the carry lanes). Slide down mirrors this.
+Viewed from a source lane, every word moves s lanes, and inside the lane
+stream it moves by the byte displacement B = a x SEW / 8 = 8q + r. The carry
+lanes move by B + SEW / 8. Because r is a multiple of SEW / 8, r + SEW / 8
+is at most 8, so a funnel of two adjacent words with a byte offset of 0 to 8
+serves both kinds of lane, and every lane of an operation shares the word
+displacement q.
+
+For a slide up, destination word j of a source lane is made from stream
+words j - q - 1 and j - q. For a slide down it is made from words j + q and
+j + q + 1, with zero past the last word of the group. The slide down
+therefore funnels the head word of the lane's input buffer with the word
+behind it, and the buffer has three entries so that one beat can launch in
+every cycle with a registered ready.
+
+2.2 Stream alignment
+--------------------
+
+The word displacement q is taken by aligning the streams. A slide up
+returns its first q destination beats with no source and byte enables low,
+and takes and discards its last q source beats. A slide down takes and
+discards its first q source beats and returns its last q destination beats
+as zeros with enables set by vstart and vl. An operation on m registers
+thus takes m W + q beat slots, and q saturates at m W for k >= VLMAX. Every
+operation takes exactly m W source beats and returns exactly m W
+destination beats, so the next operation's stream always starts on its own
+beat 0.
+
+2.3 Segment shifts
+------------------
+
+A segment shift is a slide within aligned segments of G = 2 to 64 elements,
+with the elements that would cross a segment edge masked. At 64 lanes G
+divides N, so a segment never spans two slots, a = 0 and s = k, and a
+segment shift is a pure inter-lane shift. The masks depend only on
+i mod G = L mod G, so each lane's segment masks are constant for the whole
+operation.
+
+3 Tile
+======
+
+3.1 Pipeline
+------------
+
+The tile is a streaming pipeline of eight lanes. All tiles take the same
+beat in the same cycle, so the ring needs no arbitration. Its stages are
+listed below.
+
+===============  ====================  ===============================================
+Stage            Module                Work
+===============  ====================  ===============================================
+Lane input       ``vsu_lane_in``       three-entry buffer a lane, registered ready
+Rotate and mask  ``vsu_rotate``        byte funnel, byte enables, zero fill
+Butterfly        ``vsu_butterfly``     rotation by 1, 2 and 4 lanes inside the tile
+Hop router       ``vsu_hop_router``    eastbound and westbound link registers
+Lane output      ``vsu_lane_out``      insertion delay line and output register
+Tile control     ``vsu_tile_ctrl``     descriptor queue, slot sequence, pacing
+===============  ====================  ===============================================
+
+Rotate amounts and mask bounds reach every byte of the tile's 512 bits, so
+the tile control keeps a registered copy of them for each lane, computed one
+stage ahead of their use.
+
+3.2 Constant latency
+--------------------
+
+A word crosses 0 to 4 link registers, and one more if it passes the closure
+in the top. The lane output places each arriving word into a per-lane delay
+line at the position given by the register count of its path, so that every
+word is presented the same number of cycles after its beat was launched.
+Two words that reach a lane in the same cycle come from different beats and
+so enter different positions. Words therefore never overtake each other at a
+lane, and an operation never waits for the previous operation's words to
+drain (findings R2 and S4 of ``doc/design_review.rst``). The
+price is five delay stages of 72 bits a lane.
+
+3.3 Latency
+-----------
+
+Latency counts from the cycle in which the later operand word of a
+destination word is taken to the cycle in which the word is presented.
+The longest path holds nine registers: the input buffer, the rotate and
+butterfly registers, four link registers, the closure and the output
+register. Every word is timed to that path, so the latency of a word whose
+beat launches at once is nine cycles. A beat may wait for its launch slot
+while the previous beat's spacing runs out, at most S - 1 = 4 cycles, and
+the input buffer's ready is held so that no taken word waits longer. The
+worst latency is thus 14 cycles, equal to the target.
+
+4 Ring and pacing
+=================
+
+4.1 Routing
+-----------
+
+Each word is routed east or west, whichever is shorter, over the lane
+distance d = min(s, N - s), at most N / 2. Inside the tile the butterfly
+rotates the words by d mod 8 lanes. A word whose lane index wraps inside the
+tile needs one hop more than the others, so a beat's largest hop count is
+H = ceil(d / 8), at most 4. The link from tile t's east edge enters tile
+t + 1's west edge. Between tile 7 and tile 0 the link runs along the spine
+through the closure register in the top (``vsu_ring_closure``), which passes
+every field unchanged and counts as one more register.
+
+Each link carries one slot per lane and direction. A slot holds 64 data
+bits, 8 byte enables, a 3-bit hop count and a 3-bit delay code, so each
+tile edge has 2 x 8 x 78 = 1,248 link pins.
+
+4.2 Spacing rule
+----------------
+
+A word injected into tile t's link register at cycle c occupies tile
+t + j's link register at cycle c + j, or c + j + 1 once it has passed the
+closure. A later beat injects into every tile's link register in its launch
+cycle, so it may not launch in any cycle in which an earlier word still
+sits in a link register. For a word of h hops those cycles are c + 1 to
+c + h - 1 + 1. Hence the gap after a beat must be at least 1 for H <= 1 and
+H + 1 for H >= 2. The rule holds across operation boundaries whatever the
+next operation's direction. It is checked by the ring model in
+``doc/models.rst``, which also shows the counterexample of the plan's first
+rule (spacing from the smaller hop count).
+
+4.3 Rate
+--------
+
+The rate with the lanes keeping up follows from the spacing rule.
+
+==========  ===  =========================  ==========================
+d           H    Cycles a beat              Cycles a register (W = 4)
+==========  ===  =========================  ==========================
+0 to 8      0-1  1                          4
+9 to 16     2    3                          12
+17 to 24    3    4                          16
+25 to 32    4    5                          20
+==========  ===  =========================  ==========================
+
+Any two cuts of the ring are crossed by 32 slots a cycle, so a slide by
+N / 2 needs at least two cycles a beat even with both directions in use.
+Reaching four cycles a register at d = 32 would need about 2,400 link pins
+a tile edge, twice what the edge holds (section 9.2). The unit uses one
+direction per operation, so far slides run at 2.5 times the ring's bound.
+Both shortfalls are listed as misses.
+
+5 Top
+=====
+
+The top holds the logic in the west leg and the pipelines in the spine.
+Its modules are listed below.
+
+=========================  ====================================================
+Module                     Work
+=========================  ====================================================
+``vsu_pass_seq``           takes operations, checks them, computes the descriptor
+``vsu_hazard``             eight-pass tracker, credits in pass order
+``vsu_ahb_regs``           AHB-Lite slave and the core register file
+``vsu_spine``              descriptor, reset and completion pipelines
+``vsu_ring_closure``       closure registers of the ring
+``vsu_clock_mux``          clock mux wrapper
+``vsu_clock_gate``         clock gate wrapper (ICG with test enable)
+``vsu_sync``               two-flop synchronizer wrapper
+=========================  ====================================================
+
+The sequencer sends each legal operation's descriptor to all tiles once,
+through the spine, with the same latency to every tile. Each tile queues up
+to eight descriptors and paces its own beats from its actual launches, and
+launches a beat only when every lane of the tile holds its operand words.
+Since every tile sees the same descriptors and the same lane valids, the
+tiles stay in step without a handshake between them.
+
+6 Ports and budgets
+===================
+
+6.1 Top level
+-------------
+
+The port budgets are shares of the period of the clock that times the
+port, in every mode. They are derived as follows.
+
+==========  ========  ========  ==================================================
+Interface   Budget    Delay     Reason
+==========  ========  ========  ==================================================
+Lanes       35%       238 ps    the lanes' own register and wire to the tile edge
+Issue       50%       340 ps    the sequencer in the notch is next to the leg
+Credits     55%       374 ps    as issue, one more gate on the consumer side
+AHB-Lite    45%       900 ps    fabric interconnect ahead of the slave
+Scan        40%       2 ns      tester skew and pad delay at 200 MHz
+==========  ========  ========  ==================================================
+
+6.2 Tile boundary
+-----------------
+
+Every tile port other than the lanes is driven by a register and ends in a
+register, on the same clock, so each crossing has one cycle for a
+clock-to-output, a wire across a channel or along the spine and a setup.
+The tile keeps its link outputs straight from their registers and its
+inputs within one mux of theirs. The budgets used by the tile's constraints
+are as follows.
+
+==================  ========  ========  ==========================================
+Ports               Input     Output    Basis
+==================  ========  ========  ==========================================
+``lane_*``          35%       35%       the top-level budget, no top logic between
+``*_rx_*``          60%       \-        launched by the neighbour's register
+``*_tx_*``          \-        60%       captured by the neighbour's register
+``ctl_*``, rst_n    50%       \-        spine register to tile register
+``done_*``          \-        50%       tile register to spine register
+``scan_*``          40%       40%       the top-level budget
+==================  ========  ========  ==========================================
+
+A link path has a clock-to-output of about 45 ps, a channel of 8 um and a
+mux and setup of about 60 ps inside the receiving tile, so the 60% output
+and input shares overlap by 20% of the period, which is the margin for
+clock skew between the tiles and the hold buffers of the channel.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+================  =========  ==========  =====================================
+Clock             Period     Modes       Use
+================  =========  ==========  =====================================
+``clk``           680 ps     func        core: tiles, sequencer, tracker
+``hclk``          2 ns       func        AHB-Lite slave, asynchronous to clk
+``shift_clk0``    5 ns       test        tiles 0 and 1, the top's registers
+``shift_clk1``    5 ns       test        tiles 2 and 3
+``shift_clk2``    5 ns       test        tiles 4 and 5
+``shift_clk3``    5 ns       test        tiles 6 and 7
+================  =========  ==========  =====================================
+
+The uncertainty is 20 ps for setup and 8 ps for hold, with a 5% derate on
+cells and nets, early and late. The skew targets in the functional mode are
+60 ps within a tile and 120 ps across the unit.
+
+One clock mux per tile pair and two for the top sit in the leg, selected by
+``test_mode``. Each tile has the single clock port ``clk``. The clock gates
+are the kit's ICG cell, with its test enable on ``scan_en``.
+
+7.2 Modes
+---------
+
+The modes are fixed by name.
+
+==========  =====================================  ===========  =========
+Mode        Clocks                                 test_mode    scan_en
+==========  =====================================  ===========  =========
+func        clk 680 ps, hclk 2 ns, asynchronous    0            0
+shift       shift_clk0 to 3, 5 ns, rising at 0,    1            1
+            1.25, 2.5 and 3.75 ns
+capture     shift_clk0 to 3, 5 ns, one edge        1            free
+==========  =====================================  ===========  =========
+
+``scan_en`` is left free in the capture mode and in the flow's repair
+constraints, and is timed there as a scan input, so that the scan paths
+behind clock gates and the enable's own buffer tree are timed.
+
+7.3 Resets
+----------
+
+Both domains reset synchronously. ``rst_n`` passes a two-flop synchronizer
+and reaches the tiles through the spine pipeline. ``ahb_hresetn`` is the
+fabric's synchronous reset with no synchronizer, because AHB-Lite releases
+it on an ``hclk`` edge and a slave cannot refuse the first transfer after
+it. What each reset does alone is given in ``doc/interface.rst``, section 7.
+
+7.4 Scan
+--------
+
+Scan is full scan with the kit's muxed-scan flip-flop, which has an inverted
+output only, so the chains invert between stages. The chains stay inside a
+level, hold at most 1,000 flops, and are balanced within 5% over the whole
+unit. A chain of the top never mixes the core and fabric trees without a
+lockup latch, and no chain ends on a synchronizer's first stage.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an L. The tiles sit in a row at the south, tile 0 at the
+west, with their lane pins on the die's south edge in lane order. The spine
+runs above the row and carries the closure, the descriptor broadcast and the
+completions. The leg on the west spans the full height and rises above the
+spine, and its east edge there faces the vector sequencer in the notch,
+which holds the issue and credit pins. AHB-Lite and scan pins are on the
+leg's west edge. The router takes only rectangles, so the notch is a
+placement and routing blockage on every layer, and the project's own
+floorplan check counts the L.
+
+8.2 Sizes
+---------
+
+The first estimate of each region is given below, with its basis. The
+synthesized figures replace it in section 11.
+
+=========================  ==========  ======================================
+Region                     Size        Basis
+=========================  ==========  ======================================
+Tile                       80 x 80 um  cell area at 62% utilization
+Channel between tiles      8 um        straight link wires, hold buffers
+Closure channel            35 um       1,248 link wires turning north
+Spine                      45 um       1,300 wires along the row
+Leg                        60 um       the top's logic at about 50%
+=========================  ==========  ======================================
+
+The closure channel east of tile 7 carries the 1,248 link wires of the
+closure north on the vertical layers M3, M5 and M7. Their pitches of 36,
+48 and 64 nm give 64 tracks a micron, so 35 um at 55% use holds them. The
+spine carries the same 1,248 wires and the descriptor and completion buses
+along the row on M2, M4 and M6 (36, 48 and 64 nm), 64 tracks a micron, so
+45 um at about 45% use holds them with the rest for the spine's own
+registers and buffers. The closure register sits near the middle of the
+row, so that each half of the spine is about 350 um and fits a cycle with
+repeaters.
+
+8.3 Pins
+--------
+
+A tile's east and west edges each hold 1,248 link pins on the horizontal
+layers M4 and M6. On an 80 um edge, pins on every second track give 833
+sites on M4 and 625 on M6, so the links use 86% of them. The tile may grow
+taller, still near-square, if pin access fails. The south edge holds
+8 x 139 = 1,112 lane pins on M5 and M3, 57% of their sites at the same
+spacing. The north edge holds the descriptor, reset, completion, tile index
+and scan pins.
+
+8.4 Layers and power
+--------------------
+
+Tiles route on M1 to M6 and the top on M1 to M7. Each tile has its own grid
+up to M6. The top's grid rises through M7 to M8 and M9, fed from a bump
+array at 50 um pitch. The static IR target of 3% at 1.25 times each mode's
+peak is split as 2.4% at the peak itself, 0.6% for the tile and 1.8% for the
+top, since the drops of the two levels add.
+
+9 Verification
+==============
+
+The reference model ``model/vsu_model.py`` gives every destination byte and
+enable from the operation and the source group, with the slot counts, the
+rate and the credits. The self-checking testbench ``tb/vsu_tb.sv`` is
+written from this specification and checks the RTL and the netlists against
+its own scoreboard and the model's directed cases in ``tests/cases``. Its
+runs are listed in ``tb/runs.txt``, and each review finding's run is named
+in ``doc/design_review.rst``. Two Murphi models check the ring and the
+sequencer and tracker before their RTL (``doc/models.rst``).
+
+10 Sign-off
+===========
+
+Each level is judged by the sign-off command with its configuration in
+``signoff/``. The targets that the command does not measure are covered by
+the project's own scripts in ``scripts/`` and listed with their results in
+the README.
+
+11 Synthesis and area
+=====================
+
+The figures of the first full-size synthesis are recorded in ``runs/``.
