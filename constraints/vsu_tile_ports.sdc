@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# vsu_tile_ports.sdc : tile derates, drivers and port budgets
+# ----------------------------------------------------------------------------
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc tile_input {share ports} {
+    upvar outside outside period period
+    set_input_delay {*}$outside -max [expr {$share * $period}] $ports
+    set_input_delay {*}$outside -min 0 $ports
+}
+
+proc tile_output {share ports} {
+    upvar outside outside period period
+    set_output_delay {*}$outside -max [expr {$share * $period}] $ports
+    set_output_delay {*}$outside -min 0 $ports
+}
+
+# Lanes
+tile_input  0.35 [get_ports {lane_in_valid* lane_in_data*}]
+tile_output 0.35 [get_ports {lane_in_ready* lane_out_valid* lane_out_data* lane_out_be*}]
+
+# Ring links
+# Each link bit runs from a link register through the channel into the next tile's link register. The sending
+# tile keeps 40% of the period up to its pin (clock to QN, the inverter behind it and the port buffer take about
+# 220 ps at SS), the channel 10%, and the receiving tile 50% for its pass or inject choice.
+tile_input  0.50 [get_ports {east_rx_* west_rx_*}]
+tile_output 0.60 [get_ports {east_tx_* west_tx_*}]
+
+# Spine
+# The spine register sits across the channel, so the split of the links holds. The reset keeps 70% of the
+# period inside because it fans out to every register of the tile.
+tile_input  0.50 [get_ports {ctl_valid ctl_desc*}]
+tile_input  0.30 [get_ports rst_n]
+tile_output 0.60 [get_ports {done_pass done_lane_error}]
+
+# Scan
+if {![info exists scan_enable_share]} { set scan_enable_share 0.40 }
+tile_input  0.40 [get_ports scan_in*]
+tile_input  $scan_enable_share [get_ports scan_en]
+tile_output 0.40 [get_ports scan_out*]
+
+# Tile index
+# tile_id is strapped to constants at every tile instance, so it is settled early in every cycle.
+tile_input  0.05 [get_ports tile_id*]

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# supply.tcl : supply pins of every cell to VDD and VSS
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect

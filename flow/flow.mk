@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# flow.mk : tile build stages with content stamps
+# ----------------------------------------------------------------------------
+
+# Tile sources
+TOP_ONLY_MODULES ?= scilla_vsu vsu_pass_seq vsu_hazard vsu_ahb_regs vsu_spine vsu_ring_closure vsu_clock_mux vsu_sync
+TILE_RTL         ?= rtl/vsu_pkg.sv $(filter-out rtl/vsu_pkg.sv $(TOP_ONLY_MODULES:%=rtl/%.sv),$(sort $(wildcard rtl/*.sv)))
+# About 10,100 registers need 11 scan chains of at most 1,000 flops
+TILE_PARAMS      ?= LANES_PER_TILE=8 SCAN_CHAINS=11
+TILE_SDC         := constraints/vsu_tile_func.sdc
+TILE_SDC_FILES   := $(TILE_SDC) constraints/vsu_tile_shift.sdc constraints/vsu_tile_capture.sdc constraints/vsu_tile_ports.sdc
+TILE_BUILD       := build/vsu_tile
+
+FLOW_COMMON      := $(filter-out flow/common/image.tcl,$(sort $(wildcard flow/common/*.tcl)))
+TILE_SETTINGS    := flow/tile/settings.tcl
+
+# Content stamps
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a stage runs
+# again when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE synth-tile floorplan-tile pdn-tile scan-tile place-tile image-tile
+FORCE:
+
+TILE_ENV = BUILD=$(TILE_BUILD) THREADS=$(THREADS) TILE_PARAMS='$(TILE_PARAMS)'
+
+# Synthesis
+$(TILE_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_SDC_FILES) flow/common/kit.tcl $(TOOL_FILES),$(TILE_PARAMS))
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
+	@mkdir -p $(TILE_BUILD)/logs
+	SYNTH_TOP=vsu_tile SYNTH_RTL='$(TILE_RTL)' SYNTH_SDC=$(TILE_SDC) SYNTH_OUT=$(TILE_BUILD) \
+	SYNTH_PARAMS='$(TILE_PARAMS)' SYNTH_RESETS=rst_n THREADS=$(THREADS) \
+	$(RUN_SYNTH) > $(TILE_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/synth.log; exit 1; }
+
+synth-tile: $(TILE_BUILD)/synth.v
+
+# Layout stages: each reads the database of the one before
+# $(1) stage, $(2) script, $(3) file it reads
+define layout_stage
+$(TILE_BUILD)/$(1).inputs: $(3) FORCE
+	$$(call stamp,$(3) $(2) $(TILE_SETTINGS) $(FLOW_COMMON) $(TILE_SDC_FILES) $(TOOL_FILES),$(TILE_PARAMS))
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/$(1).inputs
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(TILE_ENV) $$(RUN_LAYOUT) $(2) > $(TILE_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TILE_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,flow/tile/floorplan.tcl,$(TILE_BUILD)/synth.v))
+$(eval $(call layout_stage,pdn,flow/tile/pdn.tcl,$(TILE_BUILD)/floorplan.odb))
+$(eval $(call layout_stage,scan,flow/tile/scan.tcl,$(TILE_BUILD)/pdn.odb))
+$(eval $(call layout_stage,placed,flow/tile/place.tcl,$(TILE_BUILD)/scan.odb))
+
+floorplan-tile: $(TILE_BUILD)/floorplan.odb
+pdn-tile:       $(TILE_BUILD)/pdn.odb
+scan-tile:      $(TILE_BUILD)/scan.odb
+place-tile:     $(TILE_BUILD)/placed.odb $(TILE_BUILD)/placed.png
+
+# Picture of the placed tile
+$(TILE_BUILD)/placed.png: $(TILE_BUILD)/placed.odb flow/common/image.tcl
+	BUILD=$(TILE_BUILD) STAGE=placed $(RUN_OPEN) flow/common/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 \
+	|| { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
+
+image-tile: $(TILE_BUILD)/placed.png

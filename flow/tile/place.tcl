@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# place.tcl : tile placement and first timing
+# ----------------------------------------------------------------------------
+
+source flow/tile/settings.tcl
+set stage_input scan
+set stage placed
+source flow/common/load.tcl
+set_routing_layers -signal $routing_signal_layers
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+source flow/common/scan_stitch.tcl
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+source flow/common/supply.tcl
+check_placement
+
+# Timing at the slow corner
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -path_delay max -group_path_count 40 -fields {fanout capacitance slew} -digits 1 > $reports/placed_setup.rpt
+report_checks -path_delay max -format end -group_path_count 1000 -digits 1 > $reports/placed_setup_ends.rpt
+report_wns -digits 1 > $reports/placed_summary.rpt
+report_tns -digits 1 >> $reports/placed_summary.rpt
+report_design_area >> $reports/placed_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
+flow_hook placed
+
+source flow/common/save.tcl
