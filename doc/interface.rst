@@ -224,13 +224,19 @@ register is not met for d > 8 (section 9).
 ---------------------
 
 The latency of a destination word counts from the cycle in which the later
-of its one or two source words is taken to the cycle in which
-``lane_out_valid`` presents it. It is at most 14 cycles for every word when
+of the two source words that its funnel combines is taken to the cycle in
+which ``lane_out_valid`` presents it. These are the previous and current
+words of the source lane for a slide up, and the head word and the next word
+for a slide down (section 4.2). It is at most 14 cycles for every word when
 the lanes present each beat as soon as ``lane_in_ready`` allows and no
 earlier operation is still being paced. Every word reaches its lane a fixed
 number of cycles after its beat is launched into the ring, so words never
 overtake each other at a lane, and operations follow each other with no
 wait beyond the spacing of section 4.3.
+
+A carry lane whose byte offset is 8 takes every byte from the earlier of its
+two words. Counted from that word, its latency is one beat spacing longer,
+up to 17 cycles at lane distances of 25 to 32 (section 9).
 
 5 Credits
 =========
@@ -239,10 +245,15 @@ An operation of m registers has m passes, one for each destination
 register. Each pass returns one credit, in pass order, with ``credit_vd``
 equal to vd plus the pass index and ``credit_last`` high on the last pass.
 ``credit_valid`` is a one-cycle pulse. It rises no earlier than the cycle
-after the pass's last word has been presented on every lane, and at most 8
-cycles after that. An illegal operation returns one credit (section 3.3). At
-most 8 passes are in flight, and ``issue_ready`` is low while the tracker
-cannot take a further operation.
+after the pass's last word has been presented on every lane. It rises at
+most 8 cycles after that cycle, plus one cycle for each credit that is given
+An illegal operation returns one credit (section 3.3).
+
+The hazard tracker holds up to 8 passes. An operation is taken only while
+the tracker has room for its first pass and fewer than 8 legal operations
+have been taken without their last credit. The further passes of an
+operation enter the tracker as earlier passes are credited, so more than 8
+passes can be waiting for credit while the operations stream.
 
 6 Registers
 ===========
@@ -360,5 +371,8 @@ with the scan netlists.
 - The rate of one word a lane a cycle holds for lane distances up to 8. A
   register slid by a distance of 9 to 32 lanes takes 12 to 20 cycles
   (section 4.3).
+- A carry lane whose byte offset is 8 (for example a slide up by 31 at
+  SEW 64) presents its word up to 17 cycles after the only source word
+  that supplies its data, because it waits for the next beat (section 4.4).
 - In capture mode the four shift clocks must reach the chip together. Tester
   skew between them adds to the hold window of the links between tile pairs.
