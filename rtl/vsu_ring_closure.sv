@@ -1,0 +1,69 @@
+// ============================================================================
+// vsu_ring_closure.sv
+// Link registers closing the ring between tiles 7 and 0
+// ============================================================================
+
+module vsu_ring_closure #(
+  parameter int LANES_PER_TILE = 8
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // Eastbound: tile 7 east_tx to tile 0 west_rx
+  input  logic [64*LANES_PER_TILE-1:0]  east_in_data,
+  input  logic [8*LANES_PER_TILE-1:0]   east_in_be,
+  input  logic [3*LANES_PER_TILE-1:0]   east_in_hops,
+  input  logic [3*LANES_PER_TILE-1:0]   east_in_wait,
+  output logic [64*LANES_PER_TILE-1:0]  east_out_data,
+  output logic [8*LANES_PER_TILE-1:0]   east_out_be,
+  output logic [3*LANES_PER_TILE-1:0]   east_out_hops,
+  output logic [3*LANES_PER_TILE-1:0]   east_out_wait,
+
+  // Westbound: tile 0 west_tx to tile 7 east_rx
+  input  logic [64*LANES_PER_TILE-1:0]  west_in_data,
+  input  logic [8*LANES_PER_TILE-1:0]   west_in_be,
+  input  logic [3*LANES_PER_TILE-1:0]   west_in_hops,
+  input  logic [3*LANES_PER_TILE-1:0]   west_in_wait,
+  output logic [64*LANES_PER_TILE-1:0]  west_out_data,
+  output logic [8*LANES_PER_TILE-1:0]   west_out_be,
+  output logic [3*LANES_PER_TILE-1:0]   west_out_hops,
+  output logic [3*LANES_PER_TILE-1:0]   west_out_wait
+);
+
+  // --------------------------------------------------------------------------
+  // Eastbound
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_out_data <= '0;
+      east_out_be   <= '0;
+      east_out_hops <= '0;
+      east_out_wait <= '0;
+    end else begin
+      east_out_data <= east_in_data;
+      east_out_be   <= east_in_be;
+      east_out_hops <= east_in_hops;
+      east_out_wait <= east_in_wait;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Westbound
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_out_data <= '0;
+      west_out_be   <= '0;
+      west_out_hops <= '0;
+      west_out_wait <= '0;
+    end else begin
+      west_out_data <= west_in_data;
+      west_out_be   <= west_in_be;
+      west_out_hops <= west_in_hops;
+      west_out_wait <= west_in_wait;
+    end
+  end
+
+endmodule
