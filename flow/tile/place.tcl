@@ -19,6 +19,11 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
+
+# Setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 source flow/common/supply.tcl
 check_placement
 
