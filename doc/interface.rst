@@ -329,7 +329,7 @@ Source beat before its operation is issued    not taken until the operation arri
 
 Each clock domain has its own reset, and each can be applied alone.
 
-The core reset (``rst_n`` low) returns the pass sequencer, the hazard
+The core reset (``rst_n`` held low for at least 8 ``clk`` cycles) returns the pass sequencer, the hazard
 tracker, the tiles, the ring and the core registers (CTRL, ERROR and the
 counters) to their reset values. Operations in flight are discarded, with no
 further credit and no further lane word. ``issue_ready``, ``lane_in_ready``,
@@ -343,7 +343,7 @@ been seen in the fabric domain, which takes at most 8 ``hclk`` cycles
 after ``rst_n`` rises. The handshake relies on ``clk`` running at least
 twice as fast as ``hclk``.
 
-The fabric reset (``ahb_hresetn`` low) resets only the AHB-Lite slave. A
+The fabric reset (``ahb_hresetn`` low for at least one ``hclk`` cycle) resets only the AHB-Lite slave. A
 transfer in progress is dropped; a write to a core register that was
 already passed to the core may or may not have taken effect, and its effect
 can be read back. Core traffic continues unaffected, and the core registers

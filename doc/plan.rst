@@ -145,8 +145,16 @@ through the closure register in the top (``vsu_ring_closure``), which passes
 every field unchanged and counts as one more register.
 
 Each link carries one slot per lane and direction. A slot holds 64 data
-bits, 8 byte enables, a 3-bit hop count and a 3-bit delay code, so each
-tile edge has 2 x 8 x 78 = 1,248 link pins.
+bits, 8 byte enables, a 4-bit hop code and a 3-bit delay code, so each
+tile edge has 2 x 8 x (64 + 8 + 4 + 3) = 2 x 8 x 79 = 1,264 link pins.
+
+The hop code is a thermometer code. Bit k is set while at least k + 1 link
+registers remain, counting the one that holds the word, and an empty slot
+reads zero. The receiving tile delivers the word when bit 0 alone is set
+and passes it on when bit 1 is set, with the code shifted down by one bit,
+so that each choice takes a single gate behind the link pins. The delay
+code is the word's position in the destination lane's delay line, from 0
+to 4.
 
 4.2 Spacing rule
 ----------------
@@ -344,15 +352,15 @@ Region                     Size        Basis
 =========================  ==========  ======================================
 Tile                       80 x 80 um  cell area at 62% utilization
 Channel between tiles      8 um        straight link wires, hold buffers
-Closure channel            35 um       1,248 link wires turning north
+Closure channel            35 um       1,264 link wires turning north
 Spine                      45 um       1,300 wires along the row
 Leg                        60 um       the top's logic at about 50%
 =========================  ==========  ======================================
 
-The closure channel east of tile 7 carries the 1,248 link wires of the
+The closure channel east of tile 7 carries the 1,264 link wires of the
 closure north on the vertical layers M3, M5 and M7. Their pitches of 36,
 48 and 64 nm give 64 tracks a micron, so 35 um at 55% use holds them. The
-spine carries the same 1,248 wires and the descriptor and completion buses
+spine carries the same 1,264 wires and the descriptor and completion buses
 along the row on M2, M4 and M6 (36, 48 and 64 nm), 64 tracks a micron, so
 45 um at about 45% use holds them with the rest for the spine's own
 registers and buffers. The closure register sits near the middle of the
@@ -362,9 +370,9 @@ repeaters.
 8.3 Pins
 --------
 
-A tile's east and west edges each hold 1,248 link pins on the horizontal
+A tile's east and west edges each hold 1,264 link pins on the horizontal
 layers M4 and M6. On an 80 um edge, pins on every second track give 833
-sites on M4 and 625 on M6, so the links use 86% of them. The tile may grow
+sites on M4 and 625 on M6, so the links use 87% of the 1,458 sites. The tile may grow
 taller, still near-square, if pin access fails. The south edge holds
 8 x 139 = 1,112 lane pins on M5 and M3, 57% of their sites at the same
 spacing. The north edge holds the descriptor, reset, completion, tile index

@@ -266,19 +266,19 @@ module scilla_vsu #(
 
   logic [64*L-1:0]  east_tx_data [TILES];
   logic [8*L-1:0]   east_tx_be   [TILES];
-  logic [3*L-1:0]   east_tx_hops [TILES];
+  logic [4*L-1:0]   east_tx_hops [TILES];
   logic [3*L-1:0]   east_tx_wait [TILES];
   logic [64*L-1:0]  east_rx_data [TILES];
   logic [8*L-1:0]   east_rx_be   [TILES];
-  logic [3*L-1:0]   east_rx_hops [TILES];
+  logic [4*L-1:0]   east_rx_hops [TILES];
   logic [3*L-1:0]   east_rx_wait [TILES];
   logic [64*L-1:0]  west_tx_data [TILES];
   logic [8*L-1:0]   west_tx_be   [TILES];
-  logic [3*L-1:0]   west_tx_hops [TILES];
+  logic [4*L-1:0]   west_tx_hops [TILES];
   logic [3*L-1:0]   west_tx_wait [TILES];
   logic [64*L-1:0]  west_rx_data [TILES];
   logic [8*L-1:0]   west_rx_be   [TILES];
-  logic [3*L-1:0]   west_rx_hops [TILES];
+  logic [4*L-1:0]   west_rx_hops [TILES];
   logic [3*L-1:0]   west_rx_wait [TILES];
 
   // Tile t east to tile t+1 west, and back

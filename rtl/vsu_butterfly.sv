@@ -18,7 +18,7 @@ module vsu_butterfly #(
   // Controls captured with the beat
   input  logic [2:0]             amount,
   input  logic                   east,
-  input  logic [LANES-1:0][2:0]  hops,
+  input  logic [LANES-1:0][3:0]  hops,
   input  logic [LANES-1:0][2:0]  wait_cycles,
 
   // Stage register, in destination lane order
@@ -26,7 +26,7 @@ module vsu_butterfly #(
   output logic                   out_east,
   output logic [LANES-1:0][63:0] out_data,
   output logic [LANES-1:0][7:0]  out_be,
-  output logic [LANES-1:0][2:0]  out_hops,
+  output logic [LANES-1:0][3:0]  out_hops,
   output logic [LANES-1:0][2:0]  out_wait
 );
 

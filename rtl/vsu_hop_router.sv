@@ -15,25 +15,25 @@ module vsu_hop_router #(
   input  logic                   beat_east,
   input  logic [LANES-1:0][63:0] beat_data,
   input  logic [LANES-1:0][7:0]  beat_be,
-  input  logic [LANES-1:0][2:0]  beat_hops,
+  input  logic [LANES-1:0][3:0]  beat_hops,
   input  logic [LANES-1:0][2:0]  beat_wait,
 
   // Links
   output logic [LANES-1:0][63:0] east_tx_data,
   output logic [LANES-1:0][7:0]  east_tx_be,
-  output logic [LANES-1:0][2:0]  east_tx_hops,
+  output logic [LANES-1:0][3:0]  east_tx_hops,
   output logic [LANES-1:0][2:0]  east_tx_wait,
   input  logic [LANES-1:0][63:0] east_rx_data,
   input  logic [LANES-1:0][7:0]  east_rx_be,
-  input  logic [LANES-1:0][2:0]  east_rx_hops,
+  input  logic [LANES-1:0][3:0]  east_rx_hops,
   input  logic [LANES-1:0][2:0]  east_rx_wait,
   output logic [LANES-1:0][63:0] west_tx_data,
   output logic [LANES-1:0][7:0]  west_tx_be,
-  output logic [LANES-1:0][2:0]  west_tx_hops,
+  output logic [LANES-1:0][3:0]  west_tx_hops,
   output logic [LANES-1:0][2:0]  west_tx_wait,
   input  logic [LANES-1:0][63:0] west_rx_data,
   input  logic [LANES-1:0][7:0]  west_rx_be,
-  input  logic [LANES-1:0][2:0]  west_rx_hops,
+  input  logic [LANES-1:0][3:0]  west_rx_hops,
   input  logic [LANES-1:0][2:0]  west_rx_wait,
 
   // Words delivered to each lane: local, arriving eastbound, arriving westbound
@@ -56,20 +56,22 @@ module vsu_hop_router #(
   // Pass, inject and deliver
   // --------------------------------------------------------------------------
 
-  // A link word carries the hops still to go, counting the register it sits
-  // in, so it is delivered by the tile that receives it with one hop left.
+  // The hop field is a thermometer code: bit k is set while at least k + 1
+  // link registers remain, counting the one the word sits in. A word with one
+  // register left is delivered by the tile that receives it, and a passing
+  // word moves on with the field shifted down by one.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      inject[lane]          = beat_valid && (beat_hops[lane] != 3'd0);
+      inject[lane]          = beat_valid && beat_hops[lane][0];
       inject_east[lane]     = inject[lane] && beat_east;
       inject_west[lane]     = inject[lane] && !beat_east;
-      pass_east[lane]       = west_rx_hops[lane] > 3'd1;
-      pass_west[lane]       = east_rx_hops[lane] > 3'd1;
+      pass_east[lane]       = west_rx_hops[lane][1];
+      pass_west[lane]       = east_rx_hops[lane][1];
       load_east[lane]       = pass_east[lane] || inject_east[lane];
       load_west[lane]       = pass_west[lane] || inject_west[lane];
-      local_valid[lane]     = beat_valid && (beat_hops[lane] == 3'd0);
-      eastbound_valid[lane] = west_rx_hops[lane] == 3'd1;
-      westbound_valid[lane] = east_rx_hops[lane] == 3'd1;
+      local_valid[lane]     = beat_valid && !beat_hops[lane][0];
+      eastbound_valid[lane] = west_rx_hops[lane][0] && !west_rx_hops[lane][1];
+      westbound_valid[lane] = east_rx_hops[lane][0] && !east_rx_hops[lane][1];
     end
   end
 
@@ -82,23 +84,23 @@ module vsu_hop_router #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n) begin
-        east_tx_hops[lane] <= 3'd0;
-        west_tx_hops[lane] <= 3'd0;
+        east_tx_hops[lane] <= 4'd0;
+        west_tx_hops[lane] <= 4'd0;
       end else begin
         if (pass_east[lane]) begin
-          east_tx_hops[lane] <= west_rx_hops[lane] - 3'd1;
+          east_tx_hops[lane] <= west_rx_hops[lane] >> 1;
         end else if (inject_east[lane]) begin
           east_tx_hops[lane] <= beat_hops[lane];
         end else begin
-          east_tx_hops[lane] <= 3'd0;
+          east_tx_hops[lane] <= 4'd0;
         end
 
         if (pass_west[lane]) begin
-          west_tx_hops[lane] <= east_rx_hops[lane] - 3'd1;
+          west_tx_hops[lane] <= east_rx_hops[lane] >> 1;
         end else if (inject_west[lane]) begin
           west_tx_hops[lane] <= beat_hops[lane];
         end else begin
-          west_tx_hops[lane] <= 3'd0;
+          west_tx_hops[lane] <= 4'd0;
         end
       end
     end
@@ -162,9 +164,25 @@ module vsu_hop_router #(
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start after a reset of eight cycles. At start-up the reset
+  // pipeline can hold random values and give a shorter pulse, which clears
+  // this tile but not the registers that feed its links.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(pass_east[lane] && inject_east[lane]));
         assert (!(pass_west[lane] && inject_west[lane]));
       end

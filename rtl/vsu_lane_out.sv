@@ -44,16 +44,28 @@ module vsu_lane_out (
   // least a cycle apart, so two arrivals never pick the same slot. A local
   // word has no hop and takes the top slot; a link word has at least one hop
   // and takes a lower one.
+  logic [DEPTH-1:0][1:0] select;
+
+  // Wait codes 5 to 7 never occur, which leaves each slot's decode two or
+  // three literals wide beside the deliver bit.
+  always_comb begin
+    for (int source = 0; source < 2; source++) begin
+      select[0][source] = arrive_valid[source] & !arrive_wait[source][2] & !arrive_wait[source][1] & !arrive_wait[source][0];
+      select[1][source] = arrive_valid[source] & !arrive_wait[source][1] & arrive_wait[source][0];
+      select[2][source] = arrive_valid[source] & arrive_wait[source][1] & !arrive_wait[source][0];
+      select[3][source] = arrive_valid[source] & arrive_wait[source][1] & arrive_wait[source][0];
+      select[4][source] = arrive_valid[source] & arrive_wait[source][2];
+    end
+  end
+
+  // An arrival never takes a slot whose successor holds a word (checked
+  // below), so the three terms exclude each other and an empty slot reads 0.
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      slot_valid_next[slot] = slot_valid[slot+1];
-      slot_word_next[slot]  = slot_word[slot+1];
-      for (int source = 0; source < 2; source++) begin
-        if (arrive_valid[source] && (arrive_wait[source] == slot[2:0])) begin
-          slot_valid_next[slot] = 1'b1;
-          slot_word_next[slot]  = {arrive_be[source], arrive_data[source]};
-        end
-      end
+      slot_valid_next[slot] = slot_valid[slot+1] | select[slot][0] | select[slot][1];
+      slot_word_next[slot]  = ({72{slot_valid[slot+1]}} & slot_word[slot+1])
+                            | ({72{select[slot][0]}} & {arrive_be[0], arrive_data[0]})
+                            | ({72{select[slot][1]}} & {arrive_be[1], arrive_data[1]});
     end
     slot_valid_next[DEPTH] = local_valid;
     slot_word_next[DEPTH]  = {local_be, local_data};
@@ -93,8 +105,24 @@ module vsu_lane_out (
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start after a reset of eight cycles. At start-up the reset
+  // pipeline can hold random values and give a shorter pulse, which clears
+  // this tile but not the registers that feed its links.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on    = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(arrive_valid[0] && arrive_valid[1] && (arrive_wait[0] == arrive_wait[1])));
       for (int source = 0; source < 2; source++) begin
         if (arrive_valid[source]) begin

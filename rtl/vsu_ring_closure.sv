@@ -12,21 +12,21 @@ module vsu_ring_closure #(
   // Eastbound: tile 7 east_tx to tile 0 west_rx
   input  logic [64*LANES_PER_TILE-1:0]  east_in_data,
   input  logic [8*LANES_PER_TILE-1:0]   east_in_be,
-  input  logic [3*LANES_PER_TILE-1:0]   east_in_hops,
+  input  logic [4*LANES_PER_TILE-1:0]   east_in_hops,
   input  logic [3*LANES_PER_TILE-1:0]   east_in_wait,
   output logic [64*LANES_PER_TILE-1:0]  east_out_data,
   output logic [8*LANES_PER_TILE-1:0]   east_out_be,
-  output logic [3*LANES_PER_TILE-1:0]   east_out_hops,
+  output logic [4*LANES_PER_TILE-1:0]   east_out_hops,
   output logic [3*LANES_PER_TILE-1:0]   east_out_wait,
 
   // Westbound: tile 0 west_tx to tile 7 east_rx
   input  logic [64*LANES_PER_TILE-1:0]  west_in_data,
   input  logic [8*LANES_PER_TILE-1:0]   west_in_be,
-  input  logic [3*LANES_PER_TILE-1:0]   west_in_hops,
+  input  logic [4*LANES_PER_TILE-1:0]   west_in_hops,
   input  logic [3*LANES_PER_TILE-1:0]   west_in_wait,
   output logic [64*LANES_PER_TILE-1:0]  west_out_data,
   output logic [8*LANES_PER_TILE-1:0]   west_out_be,
-  output logic [3*LANES_PER_TILE-1:0]   west_out_hops,
+  output logic [4*LANES_PER_TILE-1:0]   west_out_hops,
   output logic [3*LANES_PER_TILE-1:0]   west_out_wait
 );
 

@@ -35,21 +35,21 @@ module vsu_tile
   // East links
   output logic [64*LANES_PER_TILE-1:0] east_tx_data,
   output logic [8*LANES_PER_TILE-1:0]  east_tx_be,
-  output logic [3*LANES_PER_TILE-1:0]  east_tx_hops,
+  output logic [4*LANES_PER_TILE-1:0]  east_tx_hops,
   output logic [3*LANES_PER_TILE-1:0]  east_tx_wait,
   input  logic [64*LANES_PER_TILE-1:0] east_rx_data,
   input  logic [8*LANES_PER_TILE-1:0]  east_rx_be,
-  input  logic [3*LANES_PER_TILE-1:0]  east_rx_hops,
+  input  logic [4*LANES_PER_TILE-1:0]  east_rx_hops,
   input  logic [3*LANES_PER_TILE-1:0]  east_rx_wait,
 
   // West links
   output logic [64*LANES_PER_TILE-1:0] west_tx_data,
   output logic [8*LANES_PER_TILE-1:0]  west_tx_be,
-  output logic [3*LANES_PER_TILE-1:0]  west_tx_hops,
+  output logic [4*LANES_PER_TILE-1:0]  west_tx_hops,
   output logic [3*LANES_PER_TILE-1:0]  west_tx_wait,
   input  logic [64*LANES_PER_TILE-1:0] west_rx_data,
   input  logic [8*LANES_PER_TILE-1:0]  west_rx_be,
-  input  logic [3*LANES_PER_TILE-1:0]  west_rx_hops,
+  input  logic [4*LANES_PER_TILE-1:0]  west_rx_hops,
   input  logic [3*LANES_PER_TILE-1:0]  west_rx_wait
 );
 
@@ -84,7 +84,7 @@ module vsu_tile
   logic                rotate_valid;
   logic [2:0]          rotate_amount;
   logic                rotate_east;
-  logic [L-1:0][2:0]   rotate_hops;
+  logic [L-1:0][3:0]   rotate_hops;
   logic [L-1:0][2:0]   rotate_wait;
 
   vsu_tile_ctrl #(
@@ -181,7 +181,7 @@ module vsu_tile
   logic               beat_east;
   logic [L-1:0][63:0] beat_data;
   logic [L-1:0][7:0]  beat_be;
-  logic [L-1:0][2:0]  beat_hops;
+  logic [L-1:0][3:0]  beat_hops;
   logic [L-1:0][2:0]  beat_wait;
 
   vsu_butterfly #(

@@ -42,7 +42,7 @@ module vsu_tile_ctrl
   output logic                            rotate_valid,
   output logic [2:0]                      rotate_amount,
   output logic                            rotate_east,
-  output logic [LANES_PER_TILE-1:0][2:0]  rotate_hops,
+  output logic [LANES_PER_TILE-1:0][3:0]  rotate_hops,
   output logic [LANES_PER_TILE-1:0][2:0]  rotate_wait,
 
   // Completion and errors
@@ -106,7 +106,7 @@ module vsu_tile_ctrl
     logic [L-1:0][7:0]    hi_bytes;
     logic [L-1:0][7:0]    seg_even;
     logic [L-1:0][7:0]    seg_odd;
-    logic [L-1:0][2:0]    hops;
+    logic [L-1:0][3:0]    hops;
     logic [L-1:0][2:0]    wait_cycles;
   } prep_t;
 
@@ -332,7 +332,9 @@ module vsu_tile_ctrl
       end else begin
         closure = hop_count > tile_id;
       end
-      prepared.hops[lane]        = hop_count;
+      for (int k = 0; k < 4; k++) begin
+        prepared.hops[lane][k] = hop_count > 3'(k);
+      end
       prepared.wait_cycles[lane] = 3'(MAX_WAIT) - hop_count - {2'd0, closure};
     end
   end
@@ -566,15 +568,19 @@ module vsu_tile_ctrl
   // Ready is limited to the words that the coming launches use, so that an
   // accepted word waits at most one beat spacing for its launch.
   logic [1:0] count_after;
+  logic [1:0] count_taken;
   logic [1:0] count_next;
+  logic [9:0] pending_kept;
+  logic [9:0] pending_taken;
   logic [9:0] pending_next;
   logic [1:0] limit_middle;
   logic [1:0] limit;
 
-  assign count_after  = buffer_count - {1'b0, dequeue};
-  assign count_next   = count_after + {1'b0, accept};
-  assign pending_next = pending + (input_valid ? {3'd0, input_desc.beats} : 10'd0) - {9'd0, accept};
-  assign limit_middle = (active.pace == 3'd0) ? 2'd3 : (active.up ? 2'd1 : 2'd2);
+  assign count_after   = buffer_count - {1'b0, dequeue};
+  assign count_taken   = count_after + 2'd1;
+  assign pending_kept  = pending + (input_valid ? {3'd0, input_desc.beats} : 10'd0);
+  assign pending_taken = pending_kept - 10'd1;
+  assign limit_middle  = (active.pace == 3'd0) ? 2'd3 : (active.up ? 2'd1 : 2'd2);
 
   always_comb begin
     if (!active_valid) begin
@@ -592,11 +598,22 @@ module vsu_tile_ctrl
   // and the head of the other. With wide spacing a word is therefore taken
   // only a cycle before its first launch, to bound its wait.
   logic paced_use;
-  logic just_in_time;
+  logic in_time_kept;
+  logic in_time_taken;
+  logic ready_kept;
+  logic ready_taken;
 
-  assign paced_use    = active_valid && ((phase == PHASE_B) || (active.up && (phase == PHASE_A)));
-  assign just_in_time = (!active.up && (count_next == 2'd0)) ? (pace_next <= 3'd2) : (pace_next <= 3'd1);
-  assign ready_next   = (pending_next != 10'd0) && (count_next < limit) && (!paced_use || just_in_time);
+  assign paced_use     = active_valid && ((phase == PHASE_B) || (active.up && (phase == PHASE_A)));
+  assign in_time_kept  = (!active.up && (count_after == 2'd0)) ? (pace_next <= 3'd2) : (pace_next <= 3'd1);
+  assign in_time_taken = (!active.up && (count_taken == 2'd0)) ? (pace_next <= 3'd2) : (pace_next <= 3'd1);
+  assign ready_kept    = (pending_kept != 10'd0) && (count_after < limit) && (!paced_use || in_time_kept);
+  assign ready_taken   = (pending_taken != 10'd0) && (count_taken < limit) && (!paced_use || in_time_taken);
+
+  // The lane valids arrive late in the cycle, so the count, the pending total
+  // and ready are worked out for both outcomes and the accept only selects.
+  assign count_next   = accept ? count_taken : count_after;
+  assign pending_next = accept ? pending_taken : pending_kept;
+  assign ready_next   = accept ? ready_taken : ready_kept;
 
   always_comb begin
     write_slot = 3'b000;
@@ -667,8 +684,24 @@ module vsu_tile_ctrl
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start after a reset of eight cycles. At start-up the reset
+  // pipeline can hold random values and give a shorter pulse, which clears
+  // this tile but not the registers that feed its links.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_on    = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(input_valid && (queue_count == 4'(DEPTH)) && !queue_pop));
       assert (!(accept && (buffer_count == 2'd3)));
     end
