@@ -3,4 +3,77 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/flow.mk
+include flow/top.mk
+
+SIGNOFF  ?= signoff
+PYTHON   ?= python3
+CI_OUT   := build/ci
+
+.PHONY: all place model model-test cases equiv-tile equiv-top \
+        ci ci-function ci-flow ci-early ci-checks ci-equiv
+
+all: place
+
+place: place-tile place-top
+
+# ----------------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------------
+
+# Murphi models of the ring and the pass pipeline, about four minutes
+model:
+	model/murphi/run_models.sh
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# The directed cases are generated; the committed file must equal a fresh one
+cases:
+	@mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py build/cases/directed.hex
+	cmp build/cases/directed.hex tests/cases/directed.hex
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist with the RTL
+# ----------------------------------------------------------------------------
+
+TILE_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/vsu_tile.json'))['files']))")
+TOP_RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+equiv-tile: $(TILE_BUILD)/placed.odb
+	@mkdir -p $(TILE_BUILD)/equiv
+	BUILD=$(TILE_BUILD) STAGE=placed $(RUN_NETLIST) > $(TILE_BUILD)/logs/netlist.log 2>&1
+	$(RUN_EQUIV) vsu_tile $(TILE_BUILD)/equiv/placed.v $(TILE_BUILD)/equiv/run $(TILE_RTL_FILES)
+
+equiv-top: $(TOP_BUILD)/placed.odb
+	@mkdir -p $(TOP_BUILD)/equiv
+	BUILD=$(TOP_BUILD) STAGE=placed $(RUN_NETLIST) > $(TOP_BUILD)/logs/netlist.log 2>&1
+	$(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/placed.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: ci-function ci-flow ci-early ci-checks ci-equiv
+
+ci-function: model-test cases
+	$(SIGNOFF) run signoff/scilla_vsu.toml --only lock,design,bench,mutants --out $(CI_OUT)/scilla_vsu
+	$(SIGNOFF) run signoff/vsu_tile.toml --only lock,design,bench --out $(CI_OUT)/vsu_tile
+
+ci-flow: place-tile place-top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/vsu_tile.toml --early $(TILE_BUILD)/placed.def --out $(CI_OUT)/vsu_tile.early
+	$(SIGNOFF) run signoff/scilla_vsu.toml --early $(TOP_BUILD)/placed.def --out $(CI_OUT)/scilla_vsu.early
+
+ci-checks: ci-flow
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_BUILD)/placed.def --start-def $(TILE_BUILD)/scan.def \
+	    --settings flow/tile/settings.tcl --chains $(TILE_BUILD)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/placed.def --settings flow/top/settings.tcl \
+	    --lef $(TILE_LEF) --chains $(TOP_BUILD)/scan_chains.txt
+	$(PYTHON) scripts/check_slack.py --stage placed vsu_tile=$(TILE_BUILD)/reports/placed_summary.rpt \
+	    scilla_vsu=$(TOP_BUILD)/reports/placed_summary.rpt
+
+ci-equiv: equiv-tile equiv-top

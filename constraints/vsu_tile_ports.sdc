@@ -9,7 +9,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The tile's timing views leave the driver out, since the top's own cells drive the tile's pins.
+if {![info exists views_without_drivers] || !$views_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers

@@ -67,3 +67,18 @@ $(TILE_BUILD)/placed.png: $(TILE_BUILD)/placed.odb flow/common/image.tcl
 	|| { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
 
 image-tile: $(TILE_BUILD)/placed.png
+
+# Tile views for the top: abstract and one timing view a corner, each in a session of its own
+TILE_VIEW_STAGE ?= placed
+
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb FORCE
+	$(call stamp,$(TILE_BUILD)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl $(TILE_SETTINGS) $(FLOW_COMMON) $(TILE_SDC_FILES) $(TOOL_FILES),$(TILE_VIEW_STAGE))
+
+$(TILE_BUILD)/vsu_tile_%.lib: $(TILE_BUILD)/views.inputs
+	BUILD=$(TILE_BUILD) STAGE=$(TILE_VIEW_STAGE) CORNER=$* THREADS=$(THREADS) $(RUN_LAYOUT) flow/tile/views.tcl \
+	> $(TILE_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+$(TILE_BUILD)/vsu_tile.lef: $(TILE_BUILD)/vsu_tile_SS.lib
+
+views-tile: $(TILE_BUILD)/vsu_tile_SS.lib $(TILE_BUILD)/vsu_tile_TT.lib $(TILE_BUILD)/vsu_tile_FF.lib
+.PHONY: views-tile

@@ -88,10 +88,11 @@ def main():
         lines += ["%016x" % w for beat in source for w in beat]
         lines += ["%016x" % d for beat in result for d, _ in beat]
         lines += ["%016x" % e for beat in result for _, e in beat]
-    with open(OUTPUT, "w") as f:
+    output = sys.argv[1] if len(sys.argv) > 1 else OUTPUT
+    with open(output, "w") as f:
         f.write("\n".join(lines) + "\n")
     print("%d cases, %d words -> %s" % (len(selected), len(lines) - 2,
-                                        os.path.normpath(OUTPUT)))
+                                        os.path.normpath(output)))
 
 
 if __name__ == "__main__":

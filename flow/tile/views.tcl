@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# views.tcl : tile abstract and timing view of one corner
+# ----------------------------------------------------------------------------
+
+# One corner a session: with several corners loaded, the fast view would take the slow delays.
+source flow/common/kit.tcl
+source flow/tile/settings.tcl
+
+set build  $::env(BUILD)
+set stage  $::env(STAGE)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs { read_lef $lef }
+foreach lib [kit_libs $corner] { read_liberty $lib }
+read_db $build/$stage.odb
+
+# Functional constraints without the port drivers
+set views_without_drivers 1
+read_sdc $sdc
+source $kit_rc
+estimate_parasitics -placement
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/vsu_tile.lef
+}
+write_timing_model -library_name vsu_tile_$corner -cell_name vsu_tile $build/vsu_tile_$corner.lib

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# top.mk : top build stages with content stamps
+# ----------------------------------------------------------------------------
+
+include tools/top.mk
+
+# Top sources and views
+# The tiles enter the top as hardened blocks, by the abstract and slow-corner model of the tile build.
+TOP_RTL       ?= rtl/vsu_pkg.sv $(filter-out rtl/vsu_pkg.sv,$(TOP_ONLY_MODULES:%=rtl/%.sv))
+TOP_PARAMS    ?= LANES_PER_TILE=8 SCAN_CHAINS_TILE=11 SCAN_CHAINS_TOP=3
+TOP_SDC       := constraints/scilla_vsu_func.sdc
+TOP_SDC_FILES := $(sort $(wildcard constraints/scilla_vsu_*.sdc))
+TOP_BUILD     := build/scilla_vsu
+TILE_LEF      ?= $(TILE_BUILD)/vsu_tile.lef
+TILE_LIB      ?= $(TILE_BUILD)/vsu_tile_SS.lib
+
+TOP_SCRIPTS   := flow/top/settings.tcl flow/top/load.tcl flow/common/kit.tcl flow/common/save.tcl
+
+.PHONY: synth-top floorplan-top pdn-top place-top image-top
+
+TOP_ENV = BUILD=$(TOP_BUILD) THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+
+# Synthesis
+$(TOP_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(TILE_LIB) flow/common/kit.tcl $(TOOL_FILES_TOP),$(TOP_PARAMS))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	@mkdir -p $(TOP_BUILD)/logs
+	SYNTH_TOP=scilla_vsu SYNTH_RTL='$(TOP_RTL)' SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_BUILD) \
+	SYNTH_PARAMS='$(TOP_PARAMS)' SYNTH_RESETS='rst_n ahb_hresetn' SYNTH_MACRO_LIBS=$(TILE_LIB) THREADS=$(THREADS) \
+	$(RUN_SYNTH_TOP) > $(TOP_BUILD)/logs/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/synth.log; exit 1; }
+
+synth-top: $(TOP_BUILD)/synth.v
+
+# Layout stages: each reads the database of the one before
+# $(1) stage, $(2) script, $(3) file it reads
+define top_stage
+$(TOP_BUILD)/$(1).inputs: $(3) FORCE
+	$$(call stamp,$(3) $(2) $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_LIB) $(TOP_SDC_FILES) $(TOOL_FILES_TOP),$(TOP_PARAMS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_ENV) $$(RUN_LAYOUT) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call top_stage,floorplan,flow/top/floorplan.tcl,$(TOP_BUILD)/synth.v))
+$(eval $(call top_stage,pdn,flow/top/pdn.tcl,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_stage,placed,flow/top/place.tcl,$(TOP_BUILD)/pdn.odb))
+
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+pdn-top:       $(TOP_BUILD)/pdn.odb
+place-top:     $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+
+# Picture of the placed top
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/top/image.tcl
+	$(TOP_ENV) STAGE=placed $(RUN_OPEN) flow/top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
+	|| { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
+
+image-top: $(TOP_BUILD)/placed.png

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : top power grid from the tiles' M6 to M9, and bump feeds
+# ----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+set stage_input floorplan
+set stage pdn
+source flow/top/load.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Supply connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Leg and spine cells
+# Rails and M5 and M6 straps as in the tiles, so that the top's cells see the same grid; pdngen cuts the
+# M5 and M6 straps at the tiles, whose own grid holds those layers, and at the notch obstruction.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width $grid_rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $grid_rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing -pitch $grid_m5_pitch -offset $grid_m5_offset
+add_pdn_stripe -grid top -layer M6 -width $grid_m6_width -spacing $grid_m6_spacing -pitch $grid_m6_pitch -offset $grid_m6_offset
+
+# Upper straps over the whole L
+# M7 runs across the tiles' M6 straps. M9 carries the current from the bumps, each rail's straps one bump
+# pitch apart and the two rails half a pitch apart. M8 spreads it at half the bump pitch, so that every
+# M9 strap, which pdngen ends at its last via, reaches the bump rows next to the notch.
+set half_bump [expr {$bump_pitch / 2}]
+add_pdn_stripe -grid top -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset $grid_m7_offset
+add_pdn_stripe -grid top -layer M8 -width $grid_m8_width -pitch $half_bump \
+    -spacing [expr {$half_bump / 2 - $grid_m8_width}] -offset [expr {$half_bump / 4}]
+add_pdn_stripe -grid top -layer M9 -width $grid_m9_width -pitch $bump_pitch -extend_to_boundary \
+    -spacing [expr {$half_bump - $grid_m9_width}] -offset [expr {$half_bump / 2}]
+
+# Vias
+# The cut pitches on M6 to M7 and M8 to M9 keep the via arrays within the deck's cut spacing, which
+# pdngen's default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $grid_m6_m7_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $grid_m8_m9_cut_pitch
+
+# Resistance of the top straps
+# The kit's LEF gives M8 and M9 no resistance, which stops drop analysis; these are the extraction rules'.
+set_layer_rc -layer M8 -resistance $grid_m8_resistance
+set_layer_rc -layer M9 -resistance $grid_m9_resistance
+
+# Tiles
+# Each tile's M6 straps are its supply pins, joined to the top's M7 straps above them.
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $grid_m6_m7_cut_pitch
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Bump feeds
+# Each rail's bumps sit on its own M9 straps every bump pitch, in rows one bump pitch apart. A bump pad
+# spans several microns of its strap, so each bump feeds the strap at a few points along it.
+set bump_file $build/bumps.toml
+set feeds [open $bump_file w]
+puts $feeds "\[power\]"
+foreach net_name {VDD VSS} {
+    set points {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            set x      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set bottom [expr {[$box yMin] / double($dbu)}]
+            set top    [expr {[$box yMax] / double($dbu)}]
+            for {set y $half_bump} {$y < $top} {set y [expr {$y + $bump_pitch}]} {
+                set feed [lmap offset $bump_feed_offsets { expr {$y + $offset} }]
+                if {[tcl::mathfunc::min {*}$feed] < $bottom || [tcl::mathfunc::max {*}$feed] > $top} continue
+                foreach point $feed { lappend points [format {["M9", %.3f, %.3f]} $x $point] }
+            }
+        }
+    }
+    if {![llength $points]} { error "pdn: no M9 strap of $net_name takes a bump" }
+    puts $feeds "sources.$net_name = \[\n    [join $points ",\n    "]\n\]"
+    puts "pdn: $net_name fed at [llength $points] points, [expr {[llength $points] / [llength $bump_feed_offsets]}] bumps"
+}
+close $feeds
+
+source flow/common/save.tcl
