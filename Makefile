@@ -50,7 +50,7 @@ equiv-tile: $(TILE_BUILD)/placed.odb
 equiv-top: $(TOP_BUILD)/placed.odb
 	@mkdir -p $(TOP_BUILD)/equiv
 	BUILD=$(TOP_BUILD) STAGE=placed $(RUN_NETLIST) > $(TOP_BUILD)/logs/netlist.log 2>&1
-	$(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/placed.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
+	EQUIV_BLACKBOXES=vsu_tile $(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/placed.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -77,3 +77,11 @@ ci-checks: ci-flow
 	    scilla_vsu=$(TOP_BUILD)/reports/placed_summary.rpt
 
 ci-equiv: equiv-tile equiv-top
+
+# ----------------------------------------------------------------------------
+# Picture for the README, from the placed top
+# ----------------------------------------------------------------------------
+
+picture: $(TOP_BUILD)/placed.png
+	convert $(TOP_BUILD)/placed.png -resize 1200x doc/img/scilla_vsu_placed.png
+.PHONY: picture

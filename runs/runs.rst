@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. runs.rst : table of the deciding runs
+.. ==========================================================================
+
+==========
+Runs
+==========
+
+Every run that decided something is listed below, in order, with the commit
+of its sources. Slack is at the SS corner in the functional mode with 5% OCV,
+estimated from placement unless the stage says otherwise. Area is the cell
+area without taps. A dash marks a figure that the stage does not give.
+
+=========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
+Run        Commit      Level       Stage       WNS (ps)  TNS (ps)     Hold      Overflow  DRC          Area (um2)
+=========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
+tile-s1    draft       vsu_tile    synthesis   \-        \-           \-        \-        \-           5,880
+tile-s2    fdf1068     vsu_tile    synthesis   \-        \-           \-        \-        \-           5,519
+tile-p1    5e2390d     vsu_tile    placement   -52.8     -26,111      \-        \-        \-           6,853
+tile-p2    a154853     vsu_tile    placement   0.0       0            \-        \-        \-           6,829
+tile-p3    b2429fa     vsu_tile    placement   0.0       0            \-        \-        \-           6,781
+top-p1     14a8d26     scilla_vsu  placement   -419      -845,000     +15       \-        \-           1,567 own
+=========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
+
+The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``
+and ``top-p1.rst``.
