@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # equiv.sh : equivalence of a level's last netlist with its RTL
 # ----------------------------------------------------------------------------
-# usage: tools/equiv.sh TOP NETLIST OUTDIR RTL...
+# usage: [EQUIV_BLACKBOXES='M ...'] tools/equiv.sh TOP NETLIST OUTDIR RTL...
 set -euo pipefail
 
 top=$1
@@ -32,7 +32,9 @@ rtl=()
 for file in "$@"; do rtl+=("$project/$file"); done
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out -o "$out/in/ref.v" --findings "$out/ref.findings" "${rtl[@]}" \
+box_args=()
+for box in ${EQUIV_BLACKBOXES:-}; do box_args+=(--blackbox "$box"); done
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out -o "$out/in/ref.v" --findings "$out/ref.findings" "${rtl[@]}" \
     > "$out/ref.log" 2>&1
 
 # Netlist copy with scan_out as an inner net
