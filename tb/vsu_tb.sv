@@ -1390,6 +1390,24 @@ module vsu_tb;
     wait_cycles(200);
     lanes_hold = 0;
     wait_idle();
+
+    // operations queued behind a slide past VLMAX
+    // Its destination beats need no source, so its credit can come while its
+    // discarded source beats are held back and nine more operations wait.
+    lanes_hold = 1;
+    issue(make_op(SLIDE_UP, 3, 0, 1, 256 + random_below(40), 0, 256, 9));
+    issue(make_op(SLIDE_DOWN, 0, 0, 1, 5, 0, 2048, 10));
+    issue(make_op(SEGMENT_UP, 1, 0, 3, 3, 2, 1024, 11));
+    issue(make_op(SEGMENT_DOWN, 2, 0, 5, 7, 0, 500, 12));
+    issue(make_op(SLIDE_UP, 1, 0, 1, 70, 3, 1024, 13));
+    issue(make_op(SLIDE_DOWN, 3, 0, 1, 130, 0, 256, 14));
+    issue(make_op(SLIDE_UP, 0, 0, 1, 17, 0, 2048, 15));
+    issue(make_op(SEGMENT_UP, 3, 0, 6, 40, 0, 256, 16));
+    issue(make_op(SLIDE_DOWN, 2, 0, 1, 33, 9, 512, 17));
+    issue(make_op(SLIDE_UP, 2, 0, 1, 1, 0, 512, 18));
+    wait_cycles(150);
+    lanes_hold = 0;
+    wait_idle();
   endtask
 
   // ---------------------------------------------------------------------------
