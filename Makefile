@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 include flow/flow.mk
 include flow/top.mk
 
@@ -11,7 +12,7 @@ SIGNOFF  ?= signoff
 PYTHON   ?= python3
 CI_OUT   := build/ci
 
-.PHONY: all place model model-test cases equiv-tile equiv-top \
+.PHONY: all place model model-test cases xprop equiv-tile equiv-top \
         ci ci-function ci-flow ci-early ci-checks ci-equiv
 
 all: place
@@ -36,6 +37,18 @@ cases:
 	cmp build/cases/directed.hex tests/cases/directed.hex
 
 # ----------------------------------------------------------------------------
+# Four-state run: no control output unknown after reset
+# ----------------------------------------------------------------------------
+
+xprop:
+	@mkdir -p build/xprop
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > build/xprop/files.f
+	echo tb/models/ICGx1_ASAP7_75t_R.sv >> build/xprop/files.f
+	echo tests/xprop/vsu_xprop_tb.sv >> build/xprop/files.f
+	timeout 300 $(RUN_SIM4) build/xprop/files.f --top vsu_xprop_tb > build/xprop/sim.log 2>&1 || { tail -5 build/xprop/sim.log; exit 1; }
+	tail -1 build/xprop/sim.log
+
+# ----------------------------------------------------------------------------
 # Equivalence of the last netlist with the RTL
 # ----------------------------------------------------------------------------
 
@@ -58,7 +71,7 @@ equiv-top: $(TOP_BUILD)/placed.odb
 
 ci: ci-function ci-flow ci-early ci-checks ci-equiv
 
-ci-function: model-test cases
+ci-function: model-test cases xprop
 	$(SIGNOFF) run signoff/scilla_vsu.toml --only lock,design,bench,mutants --out $(CI_OUT)/scilla_vsu
 	$(SIGNOFF) run signoff/vsu_tile.toml --only lock,design,bench --out $(CI_OUT)/vsu_tile
 
