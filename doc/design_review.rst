@@ -116,8 +116,10 @@ second.
      - Each tile paces from its own actual launches and launches a beat
        only when every lane of the tile holds its operand words. All tiles
        see the same valid and descriptor, so they stay in step.
-     - ``test=random`` with random gaps in ``lane_in_valid`` at far
-       distances; the ring model launches beats at arbitrary later cycles.
+     - ``test=reset_core``, ``test=reset_fabric`` and ``test=illegal`` run
+       random operations, far distances among them, with random gaps in
+       ``lane_in_valid``; the ring model launches beats at arbitrary later
+       cycles.
    * - S2
      - Capture with four tester clocks: 100 ps between ``shift_clk0`` and
        ``shift_clk1`` breaks hold on the links between tile pairs, while
