@@ -72,7 +72,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/vsu_model.py",
-  "macros": [],
+  "macros": [
+    "vsu_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

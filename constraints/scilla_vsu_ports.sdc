@@ -51,7 +51,7 @@ proc budget_outputs {clock share ports {add {}}} {
 # Port bits by tile pair
 # Lane buses split evenly over the four pairs, lane 0 in pair 0. The scan buses hold the tiles' chains
 # first, 2 x SCAN_CHAINS_TILE bits a pair, and the top's own chains last, which run on pair 0's clock.
-set scan_chains_top 3
+set scan_chains_top 4
 
 proc bus_bits {pattern} {
     set bits {}

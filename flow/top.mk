@@ -7,21 +7,22 @@ include tools/top.mk
 # Top sources and views
 # The tiles enter the top as hardened blocks, by the abstract and slow-corner model of the tile build.
 TOP_RTL       ?= rtl/vsu_pkg.sv $(filter-out rtl/vsu_pkg.sv,$(TOP_ONLY_MODULES:%=rtl/%.sv))
-TOP_PARAMS    ?= LANES_PER_TILE=8 SCAN_CHAINS_TILE=11 SCAN_CHAINS_TOP=3
+TOP_PARAMS    ?= LANES_PER_TILE=8 SCAN_CHAINS_TILE=11 SCAN_CHAINS_TOP=4
 TOP_SDC       := constraints/scilla_vsu_func.sdc
 TOP_SDC_FILES := $(sort $(wildcard constraints/scilla_vsu_*.sdc))
 TOP_BUILD     := build/scilla_vsu
 TILE_LEF      ?= $(TILE_BUILD)/vsu_tile.lef
 TILE_LIB      ?= $(TILE_BUILD)/vsu_tile_SS.lib
 
-TOP_SCRIPTS   := flow/top/settings.tcl flow/top/load.tcl flow/common/kit.tcl flow/common/save.tcl
+TOP_SCRIPTS   := flow/top/settings.tcl flow/top/load.tcl flow/common/kit.tcl flow/common/save.tcl \
+                 flow/common/scan_swap.tcl flow/common/supply.tcl flow/top/scan_stitch.tcl
 
-.PHONY: synth-top floorplan-top pdn-top place-top image-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top image-top modes-top
 
 TOP_ENV = BUILD=$(TOP_BUILD) THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
 
 # Synthesis
-$(TOP_BUILD)/synth.inputs: FORCE
+$(TOP_BUILD)/synth.inputs: $(TILE_LIB) $(TILE_LEF) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC_FILES) $(TILE_LIB) flow/common/kit.tcl $(TOOL_FILES_TOP),$(TOP_PARAMS))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
@@ -45,11 +46,21 @@ endef
 
 $(eval $(call top_stage,floorplan,flow/top/floorplan.tcl,$(TOP_BUILD)/synth.v))
 $(eval $(call top_stage,pdn,flow/top/pdn.tcl,$(TOP_BUILD)/floorplan.odb))
-$(eval $(call top_stage,placed,flow/top/place.tcl,$(TOP_BUILD)/pdn.odb))
+$(eval $(call top_stage,scan,flow/top/scan.tcl,$(TOP_BUILD)/pdn.odb))
+$(eval $(call top_stage,placed,flow/top/place.tcl,$(TOP_BUILD)/scan.odb))
 
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top:       $(TOP_BUILD)/pdn.odb
+scan-top:      $(TOP_BUILD)/scan.odb
 place-top:     $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+
+# Test modes of the placed top, one session each
+modes-top: $(TOP_BUILD)/placed.odb flow/top/modes.tcl
+	for mode in shift capture; do \
+	    $(TOP_ENV) MODE=$$mode $(RUN_LAYOUT) flow/top/modes.tcl > $(TOP_BUILD)/logs/modes_$$mode.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/modes_$$mode.log; exit 1; }; \
+	    cat $(TOP_BUILD)/reports/placed_$${mode}_summary.rpt; \
+	done
 
 # Picture of the placed top
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/top/image.tcl

@@ -6,7 +6,7 @@
 module scilla_vsu #(
   parameter int LANES_PER_TILE   = 8,
   parameter int SCAN_CHAINS_TILE = 11,
-  parameter int SCAN_CHAINS_TOP  = 3
+  parameter int SCAN_CHAINS_TOP  = 4
 ) (
   // Clocks, resets and test
   input  logic                                          clk,
@@ -69,6 +69,10 @@ module scilla_vsu #(
   localparam int SCT       = SCAN_CHAINS_TILE;
   localparam int TILES     = 8;
   localparam int CTL_WIDTH = vsu_pkg::CTL_WIDTH;
+
+  // Spine depth: the far tiles lie about 750 um from the sequencer, so each
+  // pipeline takes three stages along the row.
+  localparam int SPINE_STAGES = 3;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -243,8 +247,9 @@ module scilla_vsu #(
 
   vsu_spine #(
     .TILES     (TILES),
+    .GROUPS    (TILES / 2),
     .CTL_WIDTH (CTL_WIDTH),
-    .STAGES    (2)
+    .STAGES    (SPINE_STAGES)
   ) u_spine (
     .clk                  (clk_core),
     .rst_n                (reset_sync_n),
@@ -294,10 +299,11 @@ module scilla_vsu #(
   end
 
   vsu_ring_closure #(
-    .LANES_PER_TILE (LANES_PER_TILE)
+    .LANES_PER_TILE (LANES_PER_TILE),
+    .RESET_STAGES   (SPINE_STAGES)
   ) u_ring_closure (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (reset_sync_n),
     .east_in_data  (east_tx_data[TILES-1]),
     .east_in_be    (east_tx_be[TILES-1]),
     .east_in_hops  (east_tx_hops[TILES-1]),

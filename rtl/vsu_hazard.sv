@@ -144,11 +144,21 @@ module vsu_hazard #(
   // Lane synchronization faults
   // --------------------------------------------------------------------------
 
+  // The completions arrive from along the whole row, so they are taken into
+  // registers here first and compared in the next cycle. The fault flag is
+  // thereby one cycle later, which nothing depends on.
+  logic [TILES-1:0] done_seen;
+  logic [TILES-1:0] lane_error_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      done_seen       <= '0;
+      lane_error_seen <= '0;
       lane_sync_error <= 1'b0;
     end else begin
-      lane_sync_error <= ((done_pass != '0) & (done_pass != '1)) | (|done_lane_error);
+      done_seen       <= done_pass;
+      lane_error_seen <= done_lane_error;
+      lane_sync_error <= ((done_seen != '0) & (done_seen != '1)) | (|lane_error_seen);
     end
   end
 

@@ -5,8 +5,9 @@
 
 module vsu_spine #(
   parameter int TILES     = 8,
+  parameter int GROUPS    = 4,
   parameter int CTL_WIDTH = vsu_pkg::CTL_WIDTH,
-  parameter int STAGES    = 2
+  parameter int STAGES    = 3
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -26,51 +27,131 @@ module vsu_spine #(
   input  logic [TILES-1:0]               tile_done_lane_error
 );
 
+  localparam int GROUP_STAGES = STAGES - 1;
+  localparam int GROUP_TILES  = TILES / GROUPS;
+
   // --------------------------------------------------------------------------
-  // Per-tile chains
+  // Group chains
   // --------------------------------------------------------------------------
 
-  // Every tile has its own chain so that the stages can be spread along the
-  // row. The reset chains carry no reset of their own: a low input clears them.
+  // The first STAGES - 1 stages are shared by the tiles of a group and are
+  // spread along the row towards it. Each stage has a reset register of its
+  // own beside it, so that the reset tree follows the spine one stage a cycle
+  // and no register sees a reset wire longer than one stage. Only the valids
+  // are reset; a descriptor is read only with its valid.
+  logic [GROUP_STAGES:0]  group_reset [GROUPS];
+  logic [GROUPS-1:0]      group_valid_last;
+  logic [CTL_WIDTH-1:0]   group_desc_last [GROUPS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [GROUP_STAGES:0]                 reset_pipe;
+    logic [GROUP_STAGES:0]                 valid_pipe;
+    logic [GROUP_STAGES:0][CTL_WIDTH-1:0]  desc_pipe;
+
+    assign reset_pipe[0] = rst_n;
+    assign valid_pipe[0] = ctl_valid;
+    assign desc_pipe[0]  = ctl_desc;
+
+    for (genvar stage = 1; stage <= GROUP_STAGES; stage++) begin : g_stage
+      always_ff @(posedge clk) begin
+        reset_pipe[stage] <= reset_pipe[stage-1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!reset_pipe[stage]) begin
+          valid_pipe[stage] <= 1'b0;
+        end else begin
+          valid_pipe[stage] <= valid_pipe[stage-1];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        desc_pipe[stage] <= desc_pipe[stage-1];
+      end
+    end
+
+    assign group_reset[group]      = reset_pipe;
+    assign group_valid_last[group] = valid_pipe[GROUP_STAGES];
+    assign group_desc_last[group]  = desc_pipe[GROUP_STAGES];
+  end
+
+  // --------------------------------------------------------------------------
+  // Tile stages
+  // --------------------------------------------------------------------------
+
+  // The last stage of every pipeline sits at its tile's north edge.
+  logic                  tile_reset [TILES];
+  logic                  tile_valid [TILES];
+  logic [CTL_WIDTH-1:0]  tile_desc  [TILES];
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
-    logic [STAGES-1:0]                 reset_pipe;
-    logic [STAGES-1:0]                 valid_pipe;
-    logic [STAGES-1:0][CTL_WIDTH-1:0]  desc_pipe;
-    logic [STAGES-1:0]                 done_pipe;
-    logic [STAGES-1:0]                 error_pipe;
+    localparam int GROUP = tile / GROUP_TILES;
 
     always_ff @(posedge clk) begin
-      reset_pipe[0] <= rst_n;
-      for (int stage = 1; stage < STAGES; stage++) begin
-        reset_pipe[stage] <= reset_pipe[stage-1];
+      tile_reset[tile] <= group_reset[GROUP][GROUP_STAGES];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!tile_reset[tile]) begin
+        tile_valid[tile] <= 1'b0;
+      end else begin
+        tile_valid[tile] <= group_valid_last[GROUP];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_pipe <= '0;
-        desc_pipe  <= '0;
-        done_pipe  <= '0;
-        error_pipe <= '0;
+      tile_desc[tile] <= group_desc_last[GROUP];
+    end
+
+    assign tile_rst_n[tile]                           = tile_reset[tile];
+    assign tile_ctl_valid[tile]                       = tile_valid[tile];
+    assign tile_ctl_desc[tile*CTL_WIDTH +: CTL_WIDTH] = tile_desc[tile];
+  end
+
+  // --------------------------------------------------------------------------
+  // Completions
+  // --------------------------------------------------------------------------
+
+  // Each tile's completions return through STAGES registers of their own. The
+  // first sits with the tile's last descriptor stage and the others with the
+  // group stages, in reverse order, and each is reset by the reset register
+  // of the stage beside it.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_done
+    localparam int GROUP = tile / GROUP_TILES;
+
+    logic [STAGES-1:0] done_pipe;
+    logic [STAGES-1:0] error_pipe;
+    logic [STAGES-1:0] stage_reset;
+
+    assign stage_reset[0] = tile_reset[tile];
+    for (genvar stage = 1; stage < STAGES; stage++) begin : g_reset
+      assign stage_reset[stage] = group_reset[GROUP][STAGES-stage];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stage_reset[0]) begin
+        done_pipe[0]  <= 1'b0;
+        error_pipe[0] <= 1'b0;
       end else begin
-        valid_pipe[0] <= ctl_valid;
-        desc_pipe[0]  <= ctl_desc;
         done_pipe[0]  <= tile_done_pass[tile];
         error_pipe[0] <= tile_done_lane_error[tile];
-        for (int stage = 1; stage < STAGES; stage++) begin
-          valid_pipe[stage] <= valid_pipe[stage-1];
-          desc_pipe[stage]  <= desc_pipe[stage-1];
+      end
+    end
+
+    for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
+      always_ff @(posedge clk) begin
+        if (!stage_reset[stage]) begin
+          done_pipe[stage]  <= 1'b0;
+          error_pipe[stage] <= 1'b0;
+        end else begin
           done_pipe[stage]  <= done_pipe[stage-1];
           error_pipe[stage] <= error_pipe[stage-1];
         end
       end
     end
 
-    assign tile_rst_n[tile]                          = reset_pipe[STAGES-1];
-    assign tile_ctl_valid[tile]                      = valid_pipe[STAGES-1];
-    assign tile_ctl_desc[tile*CTL_WIDTH +: CTL_WIDTH] = desc_pipe[STAGES-1];
-    assign done_pass[tile]                           = done_pipe[STAGES-1];
-    assign done_lane_error[tile]                     = error_pipe[STAGES-1];
+    assign done_pass[tile]       = done_pipe[STAGES-1];
+    assign done_lane_error[tile] = error_pipe[STAGES-1];
   end
 
   // --------------------------------------------------------------------------

@@ -36,3 +36,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Hardened tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "vsu_tile"
+lef  = "build/vsu_tile/vsu_tile.lef"
+lib  = { slow = "build/vsu_tile/vsu_tile_SS.lib", typical = "build/vsu_tile/vsu_tile_TT.lib", fast = "build/vsu_tile/vsu_tile_FF.lib" }

@@ -9,7 +9,7 @@ module vsu_tb;
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam int SCAN_WIDTH      = 8 * 9 + 3;
+  localparam int SCAN_WIDTH      = 8 * 11 + 4;
   localparam int CREDIT_DELAY    = 8;
   localparam int LATENCY_LIMIT   = 14;
   localparam int RESET_GRACE     = 8;
@@ -413,8 +413,6 @@ module vsu_tb;
 
     if (issue_blocked && issue_ready)
       fail("issue_ready high with ISSUE_EN cleared");
-    if (scan_out !== '0)
-      fail("scan_out not tied low");
     if (issued_passes - returned_credits > max_outstanding)
       max_outstanding = issued_passes - returned_credits;
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/top/settings.tcl
-set stage_input pdn
+set stage_input scan
 set stage placed
 source flow/top/load.tcl
 
@@ -70,23 +70,49 @@ proc inclusive_region {name box members} {
 }
 
 # Ring closure
-# The closure registers take the east tile's eastbound and the west tile's westbound link outputs and
-# drive the other end's inputs.
-set closure [dict merge [pin_registers $east_tile east_tx_*] [pin_registers $west_tile west_tx_*] \
-                        [pin_registers $west_tile west_rx_*] [pin_registers $east_tile east_rx_*]]
-if {![dict size $closure]} { error "place: no closure register found on the ring's end links" }
+# Each closure register takes one end tile's link outputs and drives the other end's inputs: eastbound
+# from the east tile to the west tile, westbound the other way.
+set closure_east [dict merge [pin_registers $east_tile east_tx_*] [pin_registers $west_tile west_rx_*]]
+set closure_west [dict merge [pin_registers $west_tile west_tx_*] [pin_registers $east_tile east_rx_*]]
+if {![dict size $closure_east] || ![dict size $closure_west]} { error "place: no closure register found on the ring's end links" }
 
-# Closure region near the middle of the spine
-# The closure sits halfway along the row, so that each half of the spine is one cycle of wire.
-set row_west [expr {[lindex [$west_tile getLocation] 0] / double($dbu)}]
-set row_east [expr {[[$east_tile getBBox] xMax] / double($dbu)}]
-set spine_y  [expr {[[$east_tile getBBox] yMax] / double($dbu) + $tile_halo}]
-set middle   [expr {($row_west + $row_east) / 2}]
-set region_box [list [expr {$middle - $closure_region_width / 2}] $spine_y \
-                     [expr {$middle + $closure_region_width / 2}] [expr {$spine_y + $spine_height - $tile_halo}]]
-inclusive_region ring_closure $region_box $closure
-puts [format "place: %d closure cells in %.1f x %.1f um at x %.1f um" [dict size $closure] \
-    $closure_region_width [expr {[lindex $region_box 3] - [lindex $region_box 1]}] [lindex $region_box 0]]
+# The last stage of each direction's reset pipeline sits with the registers that it clears.
+set closure_resets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_ring_closure\.(east|west)_reset_pipe\\?\[(\d+)} [$inst getName] -> side index]} {
+        dict set closure_resets $side $index $inst
+    }
+}
+foreach side {east west} {
+    set last [lindex [lsort -integer [dict keys [dict get $closure_resets $side]]] end]
+    set inst [dict get $closure_resets $side $last]
+    dict set closure_$side [$inst getName] $inst
+}
+set closure [dict merge $closure_east $closure_west]
+
+# Spine bands, south to north: the closure, tile stages, the second and first group stages
+# The closure lies next to the tiles, because its wires come up from the links on the tiles' edges.
+set row_west     [expr {[lindex [$west_tile getLocation] 0] / double($dbu)}]
+set row_east     [expr {[[$east_tile getBBox] xMax] / double($dbu)}]
+set spine_south  [expr {[[$east_tile getBBox] yMax] / double($dbu) + $tile_halo}]
+set spine_north  [expr {$spine_south + $spine_height - 2 * $tile_halo}]
+set band_closure $spine_south
+set band_ends    [expr {$band_closure + $closure_band_height}]
+set band_second  [expr {$band_ends + $spine_end_height}]
+set band_first   [expr {$band_second + $spine_group_height}]
+set middle       [expr {($row_west + $row_east) / 2}]
+
+# Closure regions
+# The eastbound register stands west of the middle, nearer the west tile that it drives, and the
+# westbound one east of it.
+foreach {name members centre} [list ring_closure_east $closure_east [expr {$middle - $closure_offset}] \
+                                    ring_closure_west $closure_west [expr {$middle + $closure_offset}]] {
+    set box [list [expr {$centre - $closure_region_width / 2}] $band_closure \
+                  [expr {$centre + $closure_region_width / 2}] $band_ends]
+    inclusive_region $name $box $members
+    puts [format "place: %d closure cells in %.1f x %.1f um at x %.1f um" [dict size $members] \
+        $closure_region_width $closure_band_height [lindex $box 0]]
+}
 
 # Spine ends above each tile
 # The spine's last descriptor and reset stage and its first completion stage sit on the tile's north edge,
@@ -95,11 +121,67 @@ foreach tile $tiles {
     set box    [$tile getBBox]
     set west   [expr {[$box xMin] / double($dbu)}]
     set east   [expr {[$box xMax] / double($dbu)}]
-    set north  [expr {[$box yMax] / double($dbu)}]
     set ends   [dict merge [pin_registers $tile ctl_*] [pin_registers $tile rst_n] [pin_registers $tile done_*]]
     set ends   [dict filter $ends script {name inst} { expr {![dict exists $closure $name]} }]
-    inclusive_region spine_[$tile getName] [list $west [expr {$north + $tile_halo}] $east [expr {$north + $spine_end_height}]] $ends
+    inclusive_region spine_[$tile getName] [list $west $band_ends $east $band_second] $ends
     puts [format "place: %d spine end cells above %s" [dict size $ends] [$tile getName]]
+}
+
+# Group stages
+# Each group of two tiles shares the spine's earlier stages, spaced evenly from the leg's edge to the
+# group's far tile, so that every stage drives about a third of the way. Stage s of a completion returns
+# with group stage STAGES - s.
+set spine_stages 0
+set descriptor_width 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_spine\.g_done\\?\[0\\?\]\.done_pipe\\?\[(\d+)} $name -> index]} { set spine_stages [expr {max($spine_stages, $index + 1)}] }
+    if {[regexp {^u_spine\.tile_desc\\?\[0\\?\]} $name]} { incr descriptor_width }
+}
+set group_stages [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_spine\.g_group\\?\[(\d+)\\?\]\.(desc|valid|reset)_pipe\\?\[(\d+)} $name -> group kind index]} {
+        set position [expr {$kind eq "desc" ? $index / $descriptor_width : $index}]
+    } elseif {[regexp {^u_spine\.g_done\\?\[(\d+)\\?\]\.(done|error)_pipe\\?\[(\d+)} $name -> tile kind index] && $index > 0} {
+        set group [expr {$tile / 2}]
+        set position [expr {$spine_stages - $index}]
+    } else {
+        continue
+    }
+    dict set group_stages $group $position $name $inst
+}
+set leg_east [expr {$leg_width}]
+set group_centres {}
+dict for {group positions} $group_stages {
+    set far [lindex $tiles [expr {2 * $group + 1}]]
+    set far_x [expr {([[$far getBBox] xMin] + [[$far getBBox] xMax]) / 2.0 / $dbu}]
+    dict for {position members} $positions {
+        set centre [expr {$leg_east + $position * ($far_x - $leg_east) / $spine_stages}]
+        set south [expr {$position == 1 ? $band_first : $band_second}]
+        set box [list [expr {max($leg_east + 1.0, $centre - $spine_group_width / 2)}] $south \
+                      [expr {$centre + $spine_group_width / 2}] [expr {$south + $spine_group_height}]]
+        inclusive_region spine_group_${group}_$position $box $members
+        dict set group_centres spine_group_${group}_$position $centre
+        puts [format "place: %d cells of group %d stage %d at x %.1f um" [dict size $members] $group $position $centre]
+    }
+}
+
+# Closure reset pipelines
+# The earlier stages of each closure reset join the group stage nearest to an even share of the way from
+# the leg to the closure, so that no stage drives more than a third of that distance.
+dict for {side stages} $closure_resets {
+    set centre [expr {$middle + ($side eq "east" ? -1 : 1) * $closure_offset}]
+    set last [lindex [lsort -integer [dict keys $stages]] end]
+    dict for {index inst} $stages {
+        if {$index == $last} continue
+        set target [expr {$leg_east + ($index + 1) * ($centre - $leg_east) / ($last + 1)}]
+        set nearest ""
+        dict for {name position} $group_centres {
+            if {$nearest eq "" || abs($position - $target) < abs([dict get $group_centres $nearest] - $target)} { set nearest $name }
+        }
+        [$block findGroup $nearest] addInst $inst
+    }
 }
 
 # Leg logic
@@ -118,7 +200,129 @@ puts [format "place: %d leg registers" [dict size $leg]]
 
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
+
+# Scan chains by location
+source flow/top/scan_stitch.tcl
+
+# Closure repeaters
+# Each closure net runs from an end tile's edge through its channel to the spine and half the row along
+# it. Setup repair buffers such nets in short steps of small buffers, at about 1.1 ps a micron, where
+# evenly spaced large repeaters on the upper layers take about 0.7, which the two halves of the closure
+# need. So the buffers that placement left on these nets are taken out, and repeaters are set at even
+# steps along the path through the channel, on layers whose resistance is about half that of the lower
+# ones. A repeater stands at the tile's pin at either end, because the tile's link outputs slow down
+# steeply with load and its inputs' setup grows with their slew. The receiving half ends in the tile's pass choice, the latest input of the link, so its repeaters
+# are of the fast threshold. Repair would shrink the repeaters of paths that it takes for lost, so they
+# and their nets are kept from it.
+proc buffer_chain {pin} {
+    set found {}
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set ends [get_pins -of_objects $net -filter "direction==[expr {[get_property $pin direction] eq "input" ? "output" : "input"}]"]
+        if {[llength $ends] != 1} break
+        set cell [get_cells -of_objects [lindex $ends 0]]
+        if {![string match BUF* [get_property $cell ref_name]]} break
+        lappend found [get_full_name $cell]
+        set next [expr {[get_property $pin direction] eq "input" ? "A" : "Y"}]
+        set net [get_nets -of_objects [get_pins [get_full_name $cell]/$next]]
+    }
+    return $found
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc point_along {points distance} {
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$distance <= $length && $length > 0} {
+            set share [expr {$distance / $length}]
+            return [list [expr {$ax + $share * ($bx - $ax)}] [expr {$ay + $share * ($by - $ay)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lindex $points end]
+}
+
+set closure_pins {}
+foreach {tile pattern side} [list $east_tile east_* 1 $west_tile west_* -1] {
+    foreach iterm [$tile getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lappend closure_pins [list $iterm $side]
+    }
+}
+set placed_buffers {}
+foreach entry $closure_pins {
+    lappend placed_buffers {*}[buffer_chain [get_pins [[lindex $entry 0] getName]]]
+}
+if {[llength $placed_buffers]} { remove_buffers {*}$placed_buffers }
+
+set repeaters 0
+set kept_nets {}
+set kept_cells {}
+foreach entry $closure_pins {
+    lassign $entry iterm side
+    set tile_pin [get_pins [$iterm getName]]
+    set net [get_nets -of_objects $tile_pin]
+    set others [get_pins -of_objects $net -filter "direction==[expr {[$iterm isOutputSignal] ? "input" : "output"}]"]
+    if {[llength $others] != 1} { error "place: closure net [get_full_name $net] is not a single wire" }
+    set far [lindex $others 0]
+    lassign [centre $iterm] pin_x pin_y
+    lassign [centre [sta::sta_to_db_pin $far]] far_x far_y
+    set channel_x [expr {$pin_x + $side * $closure_channel_step}]
+    set path [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $far_y] [list $far_x $far_y]]
+    if {[$iterm isOutputSignal]} {
+        set load $far
+    } else {
+        set load $tile_pin
+        set path [lreverse $path]
+    }
+    set length 0.0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set stub [expr {$closure_channel_step + 1.0}]
+    set count [expr {int(($length - $stub) / $closure_repeater_step)}]
+    set positions {}
+    for {set index 1} {$index <= $count} {incr index} {
+        lappend positions [expr {($length - $stub) * $index / ($count + 1)}]
+    }
+    if {[$iterm isOutputSignal]} {
+        set positions [linsert [lmap position $positions { expr {$position + $stub} }] 0 $stub]
+    } else {
+        lappend positions [expr {$length - $stub}]
+    }
+    set cell [dict get $closure_repeater_cells [expr {[$iterm isOutputSignal] ? "send" : "receive"}]]
+    lappend kept_nets $net
+    foreach position [lreverse $positions] {
+        set repeater [get_full_name [insert_buffer -buffer_cell $cell -load_pins [list $load] \
+                          -location [point_along $path $position] -buffer_name closure_repeater -net_name closure_wire]]
+        set load [get_pins $repeater/A]
+        lappend kept_nets [get_nets -of_objects [get_pins $repeater/Y]]
+        lappend kept_cells [get_cells $repeater]
+        incr repeaters
+    }
+}
+set_net_routing -layers $long_net_layers {*}$kept_nets
+set_dont_touch $kept_nets
+set_dont_touch $kept_cells
+puts "place: [llength $closure_pins] closure nets, [llength $placed_buffers] placement buffers taken out, $repeaters repeaters"
+
+# Closure registers of the fast threshold
+# Each half of the closure starts or ends in these registers, so their clock to output and setup are
+# taken from the fast threshold, as repair would on paths that it could close.
+set swapped 0
+dict for {name inst} $closure {
+    set master [$inst getMaster]
+    if {![$master isSequential] || ![regexp $kit_cell_name [$master getName] -> base vt] || $vt eq "SL"} continue
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+}
+puts "place: $swapped closure registers of the fast threshold"
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
@@ -127,6 +331,8 @@ repair_design
 detailed_placement
 
 # Setup repair at the slow corner
+# Repair goes on past the worst end, so that every end within reach is closed.
+set_opt_config -close_reachable 1
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -22,11 +22,6 @@ set pin_layers_vertical   {M3 M5}
 set routing_layers        M1-M7
 set routing_signal_layers M2-M7
 
-# Placement regions: closure near the middle of the spine, spine ends above each tile, leg logic
-set closure_region_width 40.0
-set spine_end_height     12.0
-set leg_register_patterns {u_pass_seq.* u_hazard.* u_ahb_regs.*}
-
 # Power grid
 set grid_rail_width      0.018
 set grid_m5_width        0.120
@@ -48,6 +43,37 @@ set grid_m8_resistance   8.4e-3
 set grid_m9_resistance   8.9e-3
 set bump_pitch           50.0
 set bump_feed_offsets    {-6.0 0.0 6.0}
+
+# Scan
+# The top's chains are the highest scan port bits. The fabric's registers run on their own clock tree in
+# test, so they sit inside the first chain with a lockup stage at each crossing.
+set scan_enable_port       scan_en
+set scan_in_ports          scan_in
+set scan_out_ports         scan_out
+set scan_chain_limit       1000
+set scan_column_width      5.4
+set scan_fabric_clock      hclk
+set scan_lockup_cell       DFFLQx4_ASAP7_75t_R
+set scan_sync_stages       {stage_first stage_second}
+
+# Placement regions: closure near the middle of the spine, spine stages, leg logic
+# Each closure register stands off the middle towards the tile that it drives, because that half ends in
+# the tile's receive path (about 330 ps of setup behind the pins at SS) while the other half starts from a
+# link register at the sending tile's pin (about 180 ps). The spine holds bands, south to north: the
+# closure, the tile stages above each tile and the two group stages.
+set closure_region_width   60.0
+set closure_offset         120.0
+set closure_band_height    14.0
+set spine_end_height       12.0
+set spine_group_height     7.0
+set spine_group_width      24.0
+set leg_register_patterns  {u_pass_seq.* u_hazard.* u_ahb_regs.* u_sync_reset.* u_spine.core_reset_pipe*}
+
+# Closure repeaters: large buffers at even steps, on the upper layers
+set long_net_layers        M4-M7
+set closure_repeater_cells {send BUFx12f_ASAP7_75t_L receive BUFx12f_ASAP7_75t_SL}
+set closure_repeater_step  65.0
+set closure_channel_step   4.0
 
 # Placement
 set place_density        0.60
