@@ -217,6 +217,12 @@ launches a beat only when every lane of the tile holds its operand words.
 Since every tile sees the same descriptors and the same lane valids, the
 tiles stay in step without a handshake between them.
 
+The spine has three register stages each way. The first two are shared by
+each pair of tiles and are spread along the row towards it, and the third
+sits beside each tile. The synchronized core reset follows the same stages,
+each with a reset register of its own, so that no reset wire spans more
+than one stage, and only valids and hop codes are reset.
+
 6 Ports and budgets
 ===================
 
@@ -242,25 +248,27 @@ Scan        40%       2 ns      tester skew and pad delay at 200 MHz
 Every tile port other than the lanes is driven by a register and ends in a
 register, on the same clock, so each crossing has one cycle for a
 clock-to-output, a wire across a channel or along the spine and a setup.
-The tile keeps its link outputs straight from their registers and its
-inputs within one mux of theirs. The budgets used by the tile's constraints
-are as follows.
+The budgets used by the tile's constraints are as follows.
 
 ==================  ========  ========  ==========================================
 Ports               Input     Output    Basis
 ==================  ========  ========  ==========================================
 ``lane_*``          35%       35%       the top-level budget, no top logic between
-``*_rx_*``          60%       \-        launched by the neighbour's register
+``*_rx_*``          50%       \-        launched by the neighbour's register
 ``*_tx_*``          \-        60%       captured by the neighbour's register
-``ctl_*``, rst_n    50%       \-        spine register to tile register
-``done_*``          \-        50%       tile register to spine register
+``ctl_*``           50%       \-        spine register to tile register
+``rst_n``           30%       \-        reaches every register of the tile
+``done_*``          \-        60%       tile register to spine register
+``tile_id``         5%        \-        strapped, never switches
 ``scan_*``          40%       40%       the top-level budget
 ==================  ========  ========  ==========================================
 
-A link path has a clock-to-output of about 45 ps, a channel of 8 um and a
-mux and setup of about 60 ps inside the receiving tile, so the 60% output
-and input shares overlap by 20% of the period, which is the margin for
-clock skew between the tiles and the hold buffers of the channel.
+A link bit leaves its register through an inverter (the scan flop has an
+inverted output only) and the tile's port buffer, about 220 ps at SS with
+the wire to the edge, which the 40% left inside the sending tile covers.
+The channel takes 10% and the receiving tile keeps 50% for its pass or
+inject choice and the delay-line insertion. A passing word crosses the
+whole tile in one cycle, so the register may sit anywhere along its path.
 
 7 Clocks, resets and modes
 ==========================
