@@ -17,7 +17,7 @@ TILE_LIB      ?= $(TILE_BUILD)/vsu_tile_SS.lib
 TOP_SCRIPTS   := flow/top/settings.tcl flow/top/load.tcl flow/common/kit.tcl flow/common/save.tcl \
                  flow/common/scan_swap.tcl flow/common/supply.tcl flow/top/scan_stitch.tcl
 
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top image-top modes-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top groute-top image-top modes-top
 
 TOP_ENV = BUILD=$(TOP_BUILD) THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
 
@@ -48,11 +48,13 @@ $(eval $(call top_stage,floorplan,flow/top/floorplan.tcl,$(TOP_BUILD)/synth.v))
 $(eval $(call top_stage,pdn,flow/top/pdn.tcl,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,scan,flow/top/scan.tcl,$(TOP_BUILD)/pdn.odb))
 $(eval $(call top_stage,placed,flow/top/place.tcl,$(TOP_BUILD)/scan.odb))
+$(eval $(call top_stage,groute,flow/top/groute.tcl,$(TOP_BUILD)/placed.odb))
 
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top:       $(TOP_BUILD)/pdn.odb
 scan-top:      $(TOP_BUILD)/scan.odb
 place-top:     $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+groute-top:    $(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute_congestion.png
 
 # Test modes of the placed top, one session each
 modes-top: $(TOP_BUILD)/placed.odb flow/top/modes.tcl
@@ -68,3 +70,7 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb flow/top/image.tcl
 	|| { tail -20 $(TOP_BUILD)/logs/image.log; exit 1; }
 
 image-top: $(TOP_BUILD)/placed.png
+
+# Overflow of the global route over the die
+$(TOP_BUILD)/groute_congestion.png: $(TOP_BUILD)/groute.odb flow/top/congestion.py
+	$(PYTHON) flow/top/congestion.py --def $(TOP_BUILD)/groute.def --report $(TOP_BUILD)/reports/groute_congestion.rpt --out $@

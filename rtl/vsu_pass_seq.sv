@@ -96,10 +96,14 @@ module vsu_pass_seq
 
   // Legal operations in flight, counted from acceptance to their last credit,
   // never exceed the depth of the tiles' descriptor queues.
+  // Both outcomes of an acceptance are prepared from registers, so that
+  // issue_valid, which arrives late in the cycle, only selects between them.
   logic [3:0] ops_count;
-  logic [3:0] ops_next;
+  logic [3:0] ops_kept;
+  logic       ready_kept;
 
-  assign ops_next = ops_count + {3'd0, accept} - {3'd0, b_move && b_illegal} - {3'd0, op_retire};
+  assign ops_kept   = ops_count - {3'd0, b_move && b_illegal} - {3'd0, op_retire};
+  assign ready_kept = !(a_valid && !a_move) && (ops_kept < 4'(MAX_OPS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,8 +111,8 @@ module vsu_pass_seq
       ready_q     <= 1'b0;
       op_accepted <= 1'b0;
     end else begin
-      ops_count   <= ops_next;
-      ready_q     <= !a_valid_next && (ops_next < 4'(MAX_OPS));
+      ops_count   <= accept ? ops_kept + 4'd1 : ops_kept;
+      ready_q     <= ready_kept && !accept;
       op_accepted <= accept;
     end
   end

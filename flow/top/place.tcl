@@ -248,11 +248,27 @@ proc point_along {points distance} {
     return [lindex $points end]
 }
 
+# Each edge's nets, highest pin first, take one column and one track of the spine each, moving out from
+# the tile and up from the row, so that the closure wires spread evenly over the spine and none crosses
+# another. Left at the closure register's height, they would all run in its band. The east edge turns in
+# the closure channel and the west edge over the leg, which has no channel of its own.
 set closure_pins {}
 foreach {tile pattern side} [list $east_tile east_* 1 $west_tile west_* -1] {
+    set edge {}
     foreach iterm [$tile getITerms] {
         if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        lappend closure_pins [list $iterm $side]
+        lappend edge [list $iterm [lindex [centre $iterm] 1]]
+    }
+    set edge [lsort -real -decreasing -index 1 $edge]
+    set count [llength $edge]
+    set track_pitch [expr {($spine_north - $spine_south - 2 * $closure_track_margin) / $count}]
+    set column_pitch [expr {($side > 0 ? $closure_channel_spread : $closure_leg_spread) / $count}]
+    set rank 0
+    foreach pair $edge {
+        set track [expr {$spine_south + $closure_track_margin + ($rank + 0.5) * $track_pitch}]
+        set column [expr {$closure_channel_step + $rank * $column_pitch}]
+        lappend closure_pins [list [lindex $pair 0] $side $track $column]
+        incr rank
     }
 }
 set placed_buffers {}
@@ -265,7 +281,7 @@ set repeaters 0
 set kept_nets {}
 set kept_cells {}
 foreach entry $closure_pins {
-    lassign $entry iterm side
+    lassign $entry iterm side track column
     set tile_pin [get_pins [$iterm getName]]
     set net [get_nets -of_objects $tile_pin]
     set others [get_pins -of_objects $net -filter "direction==[expr {[$iterm isOutputSignal] ? "input" : "output"}]"]
@@ -273,8 +289,9 @@ foreach entry $closure_pins {
     set far [lindex $others 0]
     lassign [centre $iterm] pin_x pin_y
     lassign [centre [sta::sta_to_db_pin $far]] far_x far_y
-    set channel_x [expr {$pin_x + $side * $closure_channel_step}]
-    set path [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $far_y] [list $far_x $far_y]]
+    set channel_x [expr {$pin_x + $side * $column}]
+    set path [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $track] [list $far_x $track] \
+                   [list $far_x $far_y]]
     if {[$iterm isOutputSignal]} {
         set load $far
     } else {
@@ -327,6 +344,20 @@ puts "place: $swapped closure registers of the fast threshold"
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
+
+# Lane inputs without port buffers
+# The lane inputs run a few microns from the die edge to the tile pins, and the tile's own input path
+# takes all of the lane budget, so a port buffer would be the whole miss.
+set lane_inputs [get_ports {lane_in_valid* lane_in_data*}]
+set lane_buffers {}
+foreach pin [get_pins -of_objects [get_nets -of_objects $lane_inputs] -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} { lappend lane_buffers [get_full_name $cell] }
+}
+if {[llength $lane_buffers]} { remove_buffers {*}$lane_buffers }
+set_dont_touch [get_nets -of_objects $lane_inputs]
+puts "place: [llength $lane_buffers] lane input buffers taken out"
+
 repair_design
 detailed_placement
 

@@ -12,7 +12,9 @@ set leg_width            60.0
 set leg_utilization      0.50
 set tile_channel         8.0
 set closure_channel      35.0
-set spine_height         45.0
+# The spine is 72 um high where the plan estimated 45. At 45 um the 1,264 closure wires and the
+# descriptor buses left the global route 2,300 tracks short, and the closure detoured onto M2.
+set spine_height         72.0
 set notch_least_height   20.0
 set notch_clearance      0.1
 set tile_row_gap         8.64
@@ -72,8 +74,16 @@ set leg_register_patterns  {u_pass_seq.* u_hazard.* u_ahb_regs.* u_sync_reset.* 
 # Closure repeaters: large buffers at even steps, on the upper layers
 set long_net_layers        M4-M7
 set closure_repeater_cells {send BUFx12f_ASAP7_75t_L receive BUFx12f_ASAP7_75t_SL}
-set closure_repeater_step  65.0
+set closure_repeater_step  100.0
 set closure_channel_step   4.0
+set closure_channel_spread 28.0
+set closure_leg_spread     45.0
+set closure_track_margin   2.0
 
 # Placement
 set place_density        0.60
+
+# Global route
+# The lower layers give up a fifth of their tracks to pin access and the spine's cells, the upper ones
+# little, so that the closure finds its tracks on M4 and M6.
+set groute_layer_adjustments {M2-M3 0.2 M4-M7 0.05}

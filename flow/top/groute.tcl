@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# groute.tcl : top global route and timing on its wires
+# ----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+set stage_input placed
+set stage groute
+source flow/top/load.tcl
+
+set_routing_layers -signal $routing_signal_layers
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Closure nets
+# Every net of the closure repeaters, from the tile pin through the repeaters to the closure register.
+set closure_nets {}
+foreach inst [$block getInsts] {
+    if {![string match closure_repeater* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { dict set closure_nets [[$iterm getNet] getName] 1 }
+    }
+}
+if {![dict size $closure_nets]} { error "groute: no closure repeater found" }
+
+# Upper layers for the closure
+set_net_routing -layers $long_net_layers {*}[get_nets [dict keys $closure_nets]]
+puts [format "groute: %d closure nets on %s" [dict size $closure_nets] $long_net_layers]
+
+# Global route
+set reports $build/reports
+foreach {layers adjustment} $groute_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $reports/groute_congestion.rpt
+
+# Timing on the routes, before and after repair
+# Placement priced every wire alike, so the spine stages were buffered for wires that the routes do not
+# give them. The closure repeaters and their nets are kept from the repair.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_unrepaired.rpt
+report_tns -digits 1             >> $reports/groute_unrepaired.rpt
+
+global_route -start_incremental -allow_congestion
+set_opt_config -close_reachable 1
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
+write_guides $build/groute.guide
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/groute_setup.rpt
+report_worst_slack -max -digits 1 > $reports/groute_summary.rpt
+report_tns -digits 1             >> $reports/groute_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
+report_design_area               >> $reports/groute_summary.rpt
+flow_hook groute
+
+source flow/common/save.tcl
