@@ -358,22 +358,33 @@ synthesized figures replace it in section 11.
 =========================  ==========  ======================================
 Region                     Size        Basis
 =========================  ==========  ======================================
-Tile                       80 x 80 um  cell area at 62% utilization
+Tile                       103 x 103   cell area at 62% utilization
 Channel between tiles      8 um        straight link wires, hold buffers
 Closure channel            35 um       1,264 link wires turning north
-Spine                      45 um       1,300 wires along the row
+Spine                      72 um       1,300 wires along the row
 Leg                        60 um       the top's logic at about 50%
 =========================  ==========  ======================================
+
+The synthesized tile (36,218 cells, 6,781 um2 placed) at 62% starting
+utilization gives a tile of 103 x 103 um, against the first estimate of
+80 x 80 um, and a tile pitch of 114 um with the channel and the halo. The
+row is then about 910 um long, and the die about 993 x 204 um.
 
 The closure channel east of tile 7 carries the 1,264 link wires of the
 closure north on the vertical layers M3, M5 and M7. Their pitches of 36,
 48 and 64 nm give 64 tracks a micron, so 35 um at 55% use holds them. The
 spine carries the same 1,264 wires and the descriptor and completion buses
-along the row on M2, M4 and M6 (36, 48 and 64 nm), 64 tracks a micron, so
-45 um at about 45% use holds them with the rest for the spine's own
-registers and buffers. The closure register sits near the middle of the
-row, so that each half of the spine is about 350 um and fits a cycle with
-repeaters.
+along the row on M2, M4 and M6 (36, 48 and 64 nm). The first estimate of
+45 um, at about 45% use of their tracks, overflowed in global routing by
+1,867 tracks (run top-g0), because the lower layers lose most of their
+tracks to the spine's own cells and pins. At 72 um, with the closure wires
+spread over the whole spine, the overflow falls to 186 tracks (run top-g1).
+
+The closure register was meant to sit near the middle of the row, so that
+each half would be about 350 um and fit a cycle. With the wider tiles each
+half is 500 to 700 um, and the closure misses 680 ps at global route by
+about 250 ps (``runs/top-closure.rst``). A second closure register would add
+a cycle to every word through it, which the latency bound does not allow.
 
 8.3 Pins
 --------
