@@ -75,7 +75,7 @@ ci-function: model-test cases xprop
 	$(SIGNOFF) run signoff/scilla_vsu.toml --only lock,design,bench,mutants --out $(CI_OUT)/scilla_vsu
 	$(SIGNOFF) run signoff/vsu_tile.toml --only lock,design,bench --out $(CI_OUT)/vsu_tile
 
-ci-flow: place-tile place-top
+ci-flow: place-tile place-top groute-top
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/vsu_tile.toml --early $(TILE_BUILD)/placed.def --out $(CI_OUT)/vsu_tile.early
@@ -88,6 +88,10 @@ ci-checks: ci-flow
 	    --lef $(TILE_LEF) --chains $(TOP_BUILD)/scan_chains.txt
 	$(PYTHON) scripts/check_slack.py --stage placed vsu_tile=$(TILE_BUILD)/reports/placed_summary.rpt \
 	    scilla_vsu=$(TOP_BUILD)/reports/placed_summary.rpt
+	$(PYTHON) scripts/check_slack.py --stage groute scilla_vsu=$(TOP_BUILD)/reports/groute_summary.rpt
+	$(PYTHON) scripts/check_scan.py tile=$(TILE_BUILD)/scan_chains.txt=8 top=$(TOP_BUILD)/scan_chains.txt=1
+	$(PYTHON) scripts/check_cells.py --def $(TILE_BUILD)/placed.def --name vsu_tile
+	$(PYTHON) scripts/check_cells.py --def $(TOP_BUILD)/placed.def --name scilla_vsu
 
 ci-equiv: equiv-tile equiv-top
 

@@ -24,9 +24,10 @@ def read_summary(path):
     figures = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*(wns|tns)\s+max\s+(-?[\d.]+)\s*$", line)
+            match = re.match(r"\s*(wns|tns|worst slack)\s+max\s+(-?[\d.]+)\s*$", line)
             if match:
-                figures[match.group(1)] = float(match.group(2))
+                key = "wns" if match.group(1) == "worst slack" else match.group(1)
+                figures[key] = float(match.group(2))
     return figures
 
 
