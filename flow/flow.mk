@@ -23,7 +23,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: FORCE synth-tile floorplan-tile pdn-tile scan-tile place-tile image-tile
+.PHONY: FORCE synth-tile floorplan-tile pdn-tile scan-tile place-tile cts-tile route-tile final-tile image-tile
 FORCE:
 
 TILE_ENV = BUILD=$(TILE_BUILD) THREADS=$(THREADS) TILE_PARAMS='$(TILE_PARAMS)'
@@ -55,21 +55,42 @@ $(eval $(call layout_stage,floorplan,flow/tile/floorplan.tcl,$(TILE_BUILD)/synth
 $(eval $(call layout_stage,pdn,flow/tile/pdn.tcl,$(TILE_BUILD)/floorplan.odb))
 $(eval $(call layout_stage,scan,flow/tile/scan.tcl,$(TILE_BUILD)/pdn.odb))
 $(eval $(call layout_stage,placed,flow/tile/place.tcl,$(TILE_BUILD)/scan.odb))
+$(eval $(call layout_stage,cts,flow/tile/cts.tcl,$(TILE_BUILD)/placed.odb))
+$(eval $(call layout_stage,route,flow/tile/route.tcl,$(TILE_BUILD)/cts.odb))
+$(eval $(call layout_stage,final,flow/tile/finish.tcl,$(TILE_BUILD)/route.odb))
 
 floorplan-tile: $(TILE_BUILD)/floorplan.odb
 pdn-tile:       $(TILE_BUILD)/pdn.odb
 scan-tile:      $(TILE_BUILD)/scan.odb
 place-tile:     $(TILE_BUILD)/placed.odb $(TILE_BUILD)/placed.png
+cts-tile:       $(TILE_BUILD)/cts.odb
+route-tile:     $(TILE_BUILD)/route.odb
+final-tile:     $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.png
 
-# Picture of the placed tile
-$(TILE_BUILD)/placed.png: $(TILE_BUILD)/placed.odb flow/common/image.tcl
-	BUILD=$(TILE_BUILD) STAGE=placed $(RUN_OPEN) flow/common/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 \
-	|| { tail -20 $(TILE_BUILD)/logs/image.log; exit 1; }
+# GDS from the final DEF and the kit's cell layouts
+KIT_DIR        ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+TILE_GDS_CELLS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_GDS_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_GDS_TECH  := $(KIT_DIR)/KLayout/asap7.lyt
+KLAYOUT        ?= klayout
+
+$(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/final.odb FORCE
+	$(call stamp,$(TILE_BUILD)/final.def flow/common/merge_gds.py $(TILE_GDS_CELLS) $(TILE_GDS_LEFS) $(TILE_GDS_TECH),)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def=$(TILE_BUILD)/final.def -rd gds=$@ \
+	    -rd tech=$(TILE_GDS_TECH) -rd lefs='$(TILE_GDS_LEFS)' -rd cells='$(TILE_GDS_CELLS)' \
+	    > $(TILE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/gds.log; exit 1; }
+
+# Pictures of the placed and the final tile
+$(TILE_BUILD)/%.png: $(TILE_BUILD)/%.odb flow/common/image.tcl
+	BUILD=$(TILE_BUILD) STAGE=$* $(RUN_OPEN) flow/common/image.tcl > $(TILE_BUILD)/logs/image_$*.log 2>&1 \
+	|| { tail -20 $(TILE_BUILD)/logs/image_$*.log; exit 1; }
 
 image-tile: $(TILE_BUILD)/placed.png
 
 # Tile views for the top: abstract and one timing view a corner, each in a session of its own
-TILE_VIEW_STAGE ?= placed
+TILE_VIEW_STAGE ?= final
 
 $(TILE_BUILD)/views.inputs: $(TILE_BUILD)/$(TILE_VIEW_STAGE).odb FORCE
 	$(call stamp,$(TILE_BUILD)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl $(TILE_SETTINGS) $(FLOW_COMMON) $(TILE_SDC_FILES) $(TOOL_FILES),$(TILE_VIEW_STAGE))

@@ -28,6 +28,13 @@ def read_summary(path):
             if match:
                 key = "wns" if match.group(1) == "worst slack" else match.group(1)
                 figures[key] = float(match.group(2))
+                continue
+            # corner table of the routed stages: corner, setup WNS and TNS, hold WNS and TNS
+            row = re.match(r"\s*(slow|fast)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$", line)
+            if row:
+                figures["wns"] = min(figures.get("wns", 0.0), float(row.group(2)))
+                figures["tns"] = min(figures.get("tns", 0.0), float(row.group(3)))
+                figures["hold"] = min(figures.get("hold", 0.0), float(row.group(4)))
     return figures
 
 
@@ -53,6 +60,19 @@ def main():
             print(f"FAIL  {key:28s} no wns or tns line in {path}")
             failed = True
             continue
+        if "hold" in figures:
+            hold_key = f"{level}_{arguments.stage}_hold"
+            hold = figures["hold"]
+            if hold < 0 and hold_key not in pending:
+                print(f"FAIL  {hold_key:28s} hold WNS {hold:.1f} ps")
+                failed = True
+            elif hold < 0:
+                print(f"OPEN  {hold_key:28s} hold WNS {hold:.1f} ps")
+            elif hold_key in pending:
+                print(f"FAIL  {hold_key:28s} hold met, remove its pending row")
+                failed = True
+            else:
+                print(f"PASS  {hold_key:28s} hold WNS {hold:.1f} ps")
         wns = figures["wns"]
         tns = figures["tns"]
         if wns >= 0:

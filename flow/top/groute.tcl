@@ -41,7 +41,7 @@ report_worst_slack -max -digits 1 > $reports/groute_unrepaired.rpt
 report_tns -digits 1             >> $reports/groute_unrepaired.rpt
 
 global_route -start_incremental -allow_congestion
-set_opt_config -close_reachable 1
+flow_hook repair
 repair_timing -setup
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion.rpt

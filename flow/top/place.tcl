@@ -362,8 +362,8 @@ repair_design
 detailed_placement
 
 # Setup repair at the slow corner
-# Repair goes on past the worst end, so that every end within reach is closed.
-set_opt_config -close_reachable 1
+# Repair goes on past the worst end, so that every end within reach is closed (repair hook).
+flow_hook repair
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
