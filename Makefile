@@ -55,15 +55,16 @@ xprop:
 TILE_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/vsu_tile.json'))['files']))")
 TOP_RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-equiv-tile: $(TILE_BUILD)/placed.odb
+# The last netlist of each level's flow: the tile's final stage, the top's global route
+equiv-tile: $(TILE_BUILD)/final.odb
 	@mkdir -p $(TILE_BUILD)/equiv
-	BUILD=$(TILE_BUILD) STAGE=placed $(RUN_NETLIST) > $(TILE_BUILD)/logs/netlist.log 2>&1
-	$(RUN_EQUIV) vsu_tile $(TILE_BUILD)/equiv/placed.v $(TILE_BUILD)/equiv/run $(TILE_RTL_FILES)
+	BUILD=$(TILE_BUILD) STAGE=final $(RUN_NETLIST) > $(TILE_BUILD)/logs/netlist.log 2>&1
+	$(RUN_EQUIV) vsu_tile $(TILE_BUILD)/equiv/final.v $(TILE_BUILD)/equiv/run $(TILE_RTL_FILES)
 
-equiv-top: $(TOP_BUILD)/placed.odb
+equiv-top: $(TOP_BUILD)/groute.odb
 	@mkdir -p $(TOP_BUILD)/equiv
-	BUILD=$(TOP_BUILD) STAGE=placed $(RUN_NETLIST) > $(TOP_BUILD)/logs/netlist.log 2>&1
-	EQUIV_BLACKBOXES=vsu_tile $(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/placed.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
+	BUILD=$(TOP_BUILD) STAGE=groute $(RUN_NETLIST) > $(TOP_BUILD)/logs/netlist.log 2>&1
+	EQUIV_BLACKBOXES=vsu_tile $(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/groute.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -75,7 +76,7 @@ ci-function: model-test cases xprop
 	$(SIGNOFF) run signoff/scilla_vsu.toml --only lock,design,bench,mutants --out $(CI_OUT)/scilla_vsu
 	$(SIGNOFF) run signoff/vsu_tile.toml --only lock,design,bench --out $(CI_OUT)/vsu_tile
 
-ci-flow: place-tile place-top groute-top
+ci-flow: final-tile place-top groute-top
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/vsu_tile.toml --early $(TILE_BUILD)/placed.def --out $(CI_OUT)/vsu_tile.early
@@ -86,8 +87,11 @@ ci-checks: ci-flow
 	    --settings flow/tile/settings.tcl --chains $(TILE_BUILD)/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/placed.def --settings flow/top/settings.tcl \
 	    --lef $(TILE_LEF) --chains $(TOP_BUILD)/scan_chains.txt
-	$(PYTHON) scripts/check_slack.py --stage placed vsu_tile=$(TILE_BUILD)/reports/placed_summary.rpt \
-	    scilla_vsu=$(TOP_BUILD)/reports/placed_summary.rpt
+	$(PYTHON) scripts/check_slack.py --stage final vsu_tile=$(TILE_BUILD)/reports/final_summary.rpt
+	test -f $(TILE_BUILD)/reports/route_drc.rpt
+	test ! -s $(TILE_BUILD)/reports/route_drc.rpt || { echo "router DRC violations in $(TILE_BUILD)/reports/route_drc.rpt"; exit 1; }
+	$(PYTHON) scripts/report_skew.py --def $(TILE_BUILD)/final.def
+	$(PYTHON) scripts/check_slack.py --stage placed scilla_vsu=$(TOP_BUILD)/reports/placed_summary.rpt
 	$(PYTHON) scripts/check_slack.py --stage groute scilla_vsu=$(TOP_BUILD)/reports/groute_summary.rpt
 	$(PYTHON) scripts/check_scan.py tile=$(TILE_BUILD)/scan_chains.txt=8 top=$(TOP_BUILD)/scan_chains.txt=1
 	$(PYTHON) scripts/check_cells.py --def $(TILE_BUILD)/placed.def --name vsu_tile
