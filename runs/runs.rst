@@ -19,6 +19,7 @@ tile-s2    fdf1068     vsu_tile    synthesis   \-        \-           \-        
 tile-p1    5e2390d     vsu_tile    placement   -52.8     -26,111      \-        \-        \-           6,853
 tile-p2    a154853     vsu_tile    placement   0.0       0            \-        \-        \-           6,829
 tile-p3    b2429fa     vsu_tile    placement   0.0       0            \-        \-        \-           6,781
+tile-r1    5d5a2e1     vsu_tile    final       -31.7     -12,129      -9.8      2         0            7,627
 top-p1     14a8d26     scilla_vsu  placement   -419      -845,000     +15       \-        \-           1,567 own
 top-p2     98f3b5e     scilla_vsu  placement   -102.8    -76,047      +24.5     \-        \-           \-
 top-g0     98f3b5e     scilla_vsu  global rt.  -1,129    -1,208,000   \-        1,867     \-           \-
@@ -26,5 +27,5 @@ top-g1     74a6247     scilla_vsu  global rt.  -275      -143,566     +14.1     
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
-``top-p1.rst`` and ``top-closure.rst``. The testbench's mutant and coverage
+``tile-route.rst``, ``top-p1.rst`` and ``top-closure.rst``. The testbench's mutant and coverage
 runs are recorded in ``bench-mutants.rst``.
