@@ -62,3 +62,15 @@ the constraints give a port's delay and driver, and need to be kept. The
 hold end needs one delay buffer, which is the ECO stage's work. Sign-off's
 own setup slack at SS was +14.9 ps. Power and IR were not judged, since the
 workload stopped first.
+
+3 Port buffers, run tile-x1
+===========================
+
+Run tile-x1 kept a buffer on every port (the layout tool's option, set in
+the constraints hook) to answer the electrical failure. The added input
+buffers sit on the link and lane paths that are already the tile's
+tightest: the clock tree stage gave -55.8 ps at SS, and global routing with
+repair -76.8 ps, below the flow's bound of -68 ps (10% of the period), so
+detailed routing was not started and the change was not kept. The port
+buffers need room in the link budgets first, which is the same change that
+the top's closure asks for (``top-closure.rst``, section 4).
