@@ -78,7 +78,7 @@ ci-function: model-test cases xprop
 
 ci-flow: final-tile place-top groute-top
 
-ci-early: ci-flow
+ci-early: ci-flow views-tile
 	$(SIGNOFF) run signoff/vsu_tile.toml --early $(TILE_BUILD)/placed.def --out $(CI_OUT)/vsu_tile.early
 	$(SIGNOFF) run signoff/scilla_vsu.toml --early $(TOP_BUILD)/placed.def --out $(CI_OUT)/scilla_vsu.early
 
