@@ -3,6 +3,7 @@
 # equiv.sh : equivalence of a level's last netlist with its RTL
 # ----------------------------------------------------------------------------
 # usage: [EQUIV_BLACKBOXES='M ...'] tools/equiv.sh TOP NETLIST OUTDIR RTL...
+# EQUIV_CLOCKS, EQUIV_CONSTANTS and EQUIV_EXTRA give a level with several clocks its job lines.
 set -euo pipefail
 
 top=$1
@@ -63,8 +64,9 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
-constants: {scan_en: 0}
+clock: [${EQUIV_CLOCKS:-'clk'}]
+constants: {${EQUIV_CONSTANTS:-scan_en: 0}}
+${EQUIV_EXTRA:-}
 budget_wall_s: 900
 report_json: 'report.json'
 log_file: 'eqcheck.log'
