@@ -64,7 +64,8 @@ equiv-tile: $(TILE_BUILD)/final.odb
 equiv-top: $(TOP_BUILD)/groute.odb
 	@mkdir -p $(TOP_BUILD)/equiv
 	BUILD=$(TOP_BUILD) STAGE=groute $(RUN_NETLIST) > $(TOP_BUILD)/logs/netlist.log 2>&1
-	EQUIV_BLACKBOXES=vsu_tile $(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/groute.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
+	EQUIV_BLACKBOXES=vsu_tile EQUIV_CLOCKS="'clk', 'hclk'" EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" \
+	EQUIV_EXTRA="control_rule: off" $(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/groute.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
