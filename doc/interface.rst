@@ -63,8 +63,8 @@ Port                   Dir    Width           Clock     Function
 ``shift_clk0`` to 3    in     1 each                    shift clocks, 200 MHz, one a tile pair
 ``test_mode``          in     1               static    1 in the shift and capture modes
 ``scan_en``            in     1               shift     scan enable and clock gate test enable
-``scan_in``            in     8C\ :sub:`t`\+C\ :sub:`p`  shift     chain inputs (section 8)
-``scan_out``           out    8C\ :sub:`t`\+C\ :sub:`p`  shift     chain outputs
+``scan_in``            in     92              shift     chain inputs (section 8)
+``scan_out``           out    92              shift     chain outputs
 ``lane_in_valid``      in     N               clk       source word valid, one bit a lane
 ``lane_in_ready``      out    N               clk       source word taken, equal on every lane
 ``lane_in_data``       in     64N             clk       source words
@@ -360,9 +360,10 @@ drives the four shift clocks 1.25 ns apart, so that the package's peak shift
 current is spread over four edges. In the capture mode (``test_mode`` = 1,
 ``scan_en`` = 0) the tester pulses the four shift clocks together.
 
-The chains stay inside their level. Each tile has C\ :sub:`t` chains on
-``scan_in[tC_t + C_t - 1 : tC_t]`` for tile t, and the top's own logic has
-C\ :sub:`p` chains on the highest bits. The chain definitions are delivered
+The chains stay inside their level. Each tile has 11 chains, on
+``scan_in[11t + 10 : 11t]`` for tile t, and the top's own logic has 4
+chains on ``scan_in[91:88]``, so the ports are 92 bits wide. Every chain
+holds 946 to 951 flops. The chain definitions are delivered
 with the scan netlists.
 
 9 Known limits

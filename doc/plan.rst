@@ -20,12 +20,12 @@ the sizes and margins derived from it, the floorplan and the clocking.
 The unit has two hardened levels, whose names are used by the limits in
 ``signoff/``.
 
-===========  =================  ==========================  ================
-Level        Module             Instances                   Cell estimate
-===========  =================  ==========================  ================
-Tile         ``vsu_tile``       ``u_tile_0`` to ``u_tile_7``  30,000 each
-Top          ``scilla_vsu``     one                         28,000 own
-===========  =================  ==========================  ================
+===========  =================  ================================  ================
+Level        Module             Instances                         Cell estimate
+===========  =================  ================================  ================
+Tile         ``vsu_tile``       ``u_tile_0`` to ``u_tile_7``      30,000 each
+Top          ``scilla_vsu``     one                               28,000 own
+===========  =================  ================================  ================
 
 ``LANES_PER_TILE`` sets the size. It is 8, which gives N = 64 lanes and
 W = 4 words per lane and register. The first full-size synthesis and the

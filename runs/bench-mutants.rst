@@ -20,8 +20,8 @@ a proof.
 ==================================================  =================================================
 Survivor                                            Reason no output changes
 ==================================================  =================================================
-``vsu_tile_ctrl.sv`` line 426, ``phase ==           an operation with q = 0 is loaded straight into
-PHASE_B`` stuck at 1 in ``op_end``                  phase B and ends there; the register reloads only
+``vsu_tile_ctrl.sv`` line 426, phase test           an operation with q = 0 is loaded straight into
+stuck at 1 in ``op_end``                            phase B and ends there; the register reloads only
                                                     when the next operation starts, so the phase is
                                                     never A or C at the last slot
 ``vsu_tile_ctrl.sv`` line 171, queue write of       at most 8 legal operations wait for credit and

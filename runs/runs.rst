@@ -20,6 +20,7 @@ tile-p1    5e2390d     vsu_tile    placement   -52.8     -26,111      \-        
 tile-p2    a154853     vsu_tile    placement   0.0       0            \-        \-        \-           6,829
 tile-p3    b2429fa     vsu_tile    placement   0.0       0            \-        \-        \-           6,781
 tile-r1    5d5a2e1     vsu_tile    final       -31.7     -12,129      -9.8      2         0            7,627
+tile-r2    5d5a2e1     vsu_tile    sign-off    +14.9     \-           -0.085    \-        0            7,627
 tile-x1    5d5a2e1+    vsu_tile    global rt.  -76.8     \-           -41.2     11        \-           \-
 top-p1     14a8d26     scilla_vsu  placement   -419      -845,000     +15       \-        \-           1,567 own
 top-p2     98f3b5e     scilla_vsu  placement   -102.8    -76,047      +24.5     \-        \-           \-

@@ -74,3 +74,30 @@ repair -76.8 ps, below the flow's bound of -68 ps (10% of the period), so
 detailed routing was not started and the change was not kept. The port
 buffers need room in the link budgets first, which is the same change that
 the top's closure asks for (``top-closure.rst``, section 4).
+
+4 Second sign-off, run tile-r2
+==============================
+
+The full run was repeated on the same routed tile after the bench's scan
+check was removed (commit 5d5a2e1's layout, bench of 98f3b5e). At the time
+of this record the timing audit of the constraints had not finished.
+
+========================================================  ======================================
+Checks                                                    Result
+========================================================  ======================================
+lock, placement, size, design, structure, equiv, lvs,     pass
+grid, crossings, corners, bench, rtl, routing, power,
+coverage, ir, drc, gatesim, mutants
+electrical                                                fail, 496 inputs with no port buffer
+slack                                                     fail, one hold end at FF, -0.085 ps
+sdc, constrained, exceptions, clocks, antenna, goals,     not finished
+record and the rest
+========================================================  ======================================
+
+Gate simulation now passes every run on the synthesized and final
+netlists from three random starts and from all ones. The static drop on
+VDD at the workload's power (typical corner, 0.7 V, the grid fed at the
+190 crossings of the top's M7 straps) is 3.9 mV, 0.56%, against the tile's
+share of 0.6%. That is at the workload's own power, not at 1.25 times the
+heavier peak that the specification asks for; the project's IR script for
+that is not written yet.
