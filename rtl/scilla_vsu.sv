@@ -74,16 +74,25 @@ module scilla_vsu #(
   // pipeline takes three stages along the row.
   localparam int SPINE_STAGES = 3;
 
+  // The closure's registers stand in the spine just west and just east of
+  // the middle of the row, above the second and third tile pairs.
+  localparam int CLOSURE_EAST_PAIR = TILES / 4 - 1;
+  localparam int CLOSURE_WEST_PAIR = TILES / 4;
+
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
 
-  logic clk_core;
-  logic clk_fabric;
-  logic clk_pair0;
-  logic clk_pair1;
-  logic clk_pair2;
-  logic clk_pair3;
+  // The muxes of the core and of pair 0, and the core copies, compute equal
+  // clocks. Each clock net keeps a mux of its own, so that every copy can
+  // stand beside its pair.
+  (* dont_touch = "true" *) logic               clk_core;
+  (* dont_touch = "true" *) logic               clk_fabric;
+  (* dont_touch = "true" *) logic               clk_pair0;
+  (* dont_touch = "true" *) logic               clk_pair1;
+  (* dont_touch = "true" *) logic               clk_pair2;
+  (* dont_touch = "true" *) logic               clk_pair3;
+  (* dont_touch = "true" *) logic [TILES/2-1:0] clk_core_pair;
 
   vsu_clock_mux u_clock_mux_core (
     .clk_func (clk),
@@ -126,6 +135,19 @@ module scilla_vsu #(
     .select   (test_mode),
     .clk_out  (clk_pair3)
   );
+
+  // A copy of the core clock mux beside each tile pair clocks the spine and
+  // closure registers there. Their tree then shares the clock's path up to
+  // the pair with the pair's tiles, and the top still shifts with the first
+  // pair's clock.
+  for (genvar pair = 0; pair < TILES / 2; pair++) begin : g_core_pair
+    vsu_clock_mux u_clock_mux (
+      .clk_func (clk),
+      .clk_test (shift_clk0),
+      .select   (test_mode),
+      .clk_out  (clk_core_pair[pair])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Core reset
@@ -244,6 +266,7 @@ module scilla_vsu #(
   logic [TILES*CTL_WIDTH-1:0]  tile_ctl_desc;
   logic [TILES-1:0]            tile_done_pass;
   logic [TILES-1:0]            tile_done_lane_error;
+  logic [TILES/2-1:0]          group_rst_n;
 
   vsu_spine #(
     .TILES     (TILES),
@@ -252,12 +275,14 @@ module scilla_vsu #(
     .STAGES    (SPINE_STAGES)
   ) u_spine (
     .clk                  (clk_core),
+    .group_clk            (clk_core_pair),
     .rst_n                (reset_sync_n),
     .ctl_valid            (ctl_valid),
     .ctl_desc             (ctl_desc),
     .done_pass            (done_pass),
     .done_lane_error      (done_lane_error),
     .core_rst_n           (core_rst_n),
+    .group_rst_n          (group_rst_n),
     .tile_rst_n           (tile_rst_n),
     .tile_ctl_valid       (tile_ctl_valid),
     .tile_ctl_desc        (tile_ctl_desc),
@@ -299,11 +324,12 @@ module scilla_vsu #(
   end
 
   vsu_ring_closure #(
-    .LANES_PER_TILE (LANES_PER_TILE),
-    .RESET_STAGES   (SPINE_STAGES)
+    .LANES_PER_TILE (LANES_PER_TILE)
   ) u_ring_closure (
-    .clk           (clk_core),
-    .rst_n         (reset_sync_n),
+    .clk_east       (clk_core_pair[CLOSURE_EAST_PAIR]),
+    .clk_west       (clk_core_pair[CLOSURE_WEST_PAIR]),
+    .rst_east_n     (group_rst_n[CLOSURE_EAST_PAIR]),
+    .rst_west_n     (group_rst_n[CLOSURE_WEST_PAIR]),
     .east_in_data  (east_tx_data[TILES-1]),
     .east_in_be    (east_tx_be[TILES-1]),
     .east_in_hops  (east_tx_hops[TILES-1]),

@@ -20,6 +20,7 @@ module vsu_butterfly #(
   input  logic                   east,
   input  logic [LANES-1:0][3:0]  hops,
   input  logic [LANES-1:0][2:0]  wait_cycles,
+  input  logic [LANES-1:0]       live,
 
   // Stage register, in destination lane order
   output logic                   out_valid,
@@ -27,7 +28,8 @@ module vsu_butterfly #(
   output logic [LANES-1:0][63:0] out_data,
   output logic [LANES-1:0][7:0]  out_be,
   output logic [LANES-1:0][3:0]  out_hops,
-  output logic [LANES-1:0][2:0]  out_wait
+  output logic [LANES-1:0][2:0]  out_wait,
+  output logic [LANES-1:0]       out_live
 );
 
   localparam int STAGES = vsu_pkg::log2_of(LANES);
@@ -82,6 +84,7 @@ module vsu_butterfly #(
       out_be[lane]   <= level[STAGES][lane][71:64];
       out_hops[lane] <= hops[lane];
       out_wait[lane] <= wait_cycles[lane];
+      out_live[lane] <= live[lane];
     end
   end
 

@@ -17,6 +17,7 @@ module vsu_hop_router #(
   input  logic [LANES-1:0][7:0]  beat_be,
   input  logic [LANES-1:0][3:0]  beat_hops,
   input  logic [LANES-1:0][2:0]  beat_wait,
+  input  logic [LANES-1:0]       beat_live,
 
   // Links
   output logic [LANES-1:0][63:0] east_tx_data,
@@ -62,14 +63,14 @@ module vsu_hop_router #(
   // word moves on with the field shifted down by one.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      inject[lane]          = beat_valid && beat_hops[lane][0];
+      inject[lane]          = beat_valid && beat_live[lane] && beat_hops[lane][0];
       inject_east[lane]     = inject[lane] && beat_east;
       inject_west[lane]     = inject[lane] && !beat_east;
       pass_east[lane]       = west_rx_hops[lane][1];
       pass_west[lane]       = east_rx_hops[lane][1];
       load_east[lane]       = pass_east[lane] || inject_east[lane];
       load_west[lane]       = pass_west[lane] || inject_west[lane];
-      local_valid[lane]     = beat_valid && !beat_hops[lane][0];
+      local_valid[lane]     = beat_valid && beat_live[lane] && !beat_hops[lane][0];
       eastbound_valid[lane] = west_rx_hops[lane][0] && !west_rx_hops[lane][1];
       westbound_valid[lane] = east_rx_hops[lane][0] && !east_rx_hops[lane][1];
     end

@@ -271,6 +271,7 @@ module vsu_pass_seq
   logic [3:0]  rest_carry;
   logic [9:0]  lo_groups;
   logic [9:0]  hi_groups;
+  logic        lead;
   desc_t       desc;
 
   assign hop_base      = 3'(c_distance >> LOG_L);
@@ -280,6 +281,11 @@ module vsu_pass_seq
   assign rest_carry    = {1'b0, c_rest} + element_bytes;
   assign lo_groups     = 10'(c_lo >> LOG_N);
   assign hi_groups     = 10'(c_hi >> LOG_N);
+
+  // In a slide up whose carry lanes take their whole word from the previous
+  // source word, those lanes run one beat ahead, since waiting for the next
+  // word would cost them a beat spacing of latency.
+  assign lead = c_up && !c_seg && (hops_max >= 3'd2) && (rest_carry == 4'd8) && (c_words < 7'(WORDS << c_lmul));
 
   always_comb begin
     desc.up            = c_up;
@@ -291,10 +297,11 @@ module vsu_pass_seq
     desc.hop_base      = hop_base;
     desc.rotate        = rotate;
     desc.pace          = (hops_max >= 3'd2) ? hops_max : 3'd0;
+    desc.lead          = lead;
     desc.beats         = 7'(WORDS << c_lmul);
     desc.words         = c_words;
     desc.shift_plain   = c_up ? (4'd8 - {1'b0, c_rest}) : {1'b0, c_rest};
-    desc.shift_carry   = c_up ? (4'd8 - rest_carry) : rest_carry;
+    desc.shift_carry   = c_up ? (lead ? 4'd8 : 4'd8 - rest_carry) : rest_carry;
     desc.lo_lane       = 6'(c_lo & 15'(N - 1));
     desc.lo_bytes      = lo_groups << c_sew;
     desc.lo_bytes_next = (lo_groups + 10'd1) << c_sew;

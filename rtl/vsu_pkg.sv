@@ -11,7 +11,7 @@ package vsu_pkg;
 
   localparam int TILES     = 8;
   localparam int MAX_WAIT  = 5;
-  localparam int CTL_WIDTH = 108;
+  localparam int CTL_WIDTH = 109;
 
   // --------------------------------------------------------------------------
   // Descriptor
@@ -29,6 +29,7 @@ package vsu_pkg;
     logic [2:0] hop_base;       // d div LANES_PER_TILE
     logic [2:0] rotate;         // d mod LANES_PER_TILE
     logic [2:0] pace;           // beat spacing minus one
+    logic       lead;           // carry lanes launch one beat early
     logic [6:0] beats;          // source beats of the group
     logic [6:0] words;          // word displacement q
     logic [3:0] shift_plain;    // funnel offset, other lanes

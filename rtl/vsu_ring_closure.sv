@@ -4,11 +4,13 @@
 // ============================================================================
 
 module vsu_ring_closure #(
-  parameter int LANES_PER_TILE = 8,
-  parameter int RESET_STAGES   = 3
+  parameter int LANES_PER_TILE = 8
 ) (
-  input  logic                          clk,
-  input  logic                          rst_n,
+  // Core clock copies and spine resets of the groups beside each direction
+  input  logic                          clk_east,
+  input  logic                          clk_west,
+  input  logic                          rst_east_n,
+  input  logic                          rst_west_n,
 
   // Eastbound: tile 7 east_tx to tile 0 west_rx
   input  logic [64*LANES_PER_TILE-1:0]  east_in_data,
@@ -35,35 +37,34 @@ module vsu_ring_closure #(
   // Resets
   // --------------------------------------------------------------------------
 
-  // Each direction has its own reset pipeline, released with the tiles, so
-  // that the reset reaches the closure registers one stage a cycle. Only the
-  // hop codes are reset, because a slot with a zero hop code is empty and
-  // its other fields are never read.
-  logic [RESET_STAGES-1:0] east_reset_pipe;
-  logic [RESET_STAGES-1:0] west_reset_pipe;
+  // Each direction registers its group's spine reset beside its stage, so
+  // that the closure is released in the same cycle as the tiles. Only the hop
+  // codes are reset, because a slot with a zero hop code is empty and its
+  // other fields are never read.
+  logic east_reset_n;
+  logic west_reset_n;
 
-  always_ff @(posedge clk) begin
-    east_reset_pipe[0] <= rst_n;
-    west_reset_pipe[0] <= rst_n;
-    for (int stage = 1; stage < RESET_STAGES; stage++) begin
-      east_reset_pipe[stage] <= east_reset_pipe[stage-1];
-      west_reset_pipe[stage] <= west_reset_pipe[stage-1];
-    end
+  always_ff @(posedge clk_east) begin
+    east_reset_n <= rst_east_n;
+  end
+
+  always_ff @(posedge clk_west) begin
+    west_reset_n <= rst_west_n;
   end
 
   // --------------------------------------------------------------------------
   // Eastbound
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!east_reset_pipe[RESET_STAGES-1]) begin
+  always_ff @(posedge clk_east) begin
+    if (!east_reset_n) begin
       east_out_hops <= '0;
     end else begin
       east_out_hops <= east_in_hops;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_east) begin
     east_out_data <= east_in_data;
     east_out_be   <= east_in_be;
     east_out_wait <= east_in_wait;
@@ -73,15 +74,15 @@ module vsu_ring_closure #(
   // Westbound
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!west_reset_pipe[RESET_STAGES-1]) begin
+  always_ff @(posedge clk_west) begin
+    if (!west_reset_n) begin
       west_out_hops <= '0;
     end else begin
       west_out_hops <= west_in_hops;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_west) begin
     west_out_data <= west_in_data;
     west_out_be   <= west_in_be;
     west_out_wait <= west_in_wait;

@@ -10,6 +10,7 @@ module vsu_spine #(
   parameter int STAGES    = 3
 ) (
   input  logic                           clk,
+  input  logic [GROUPS-1:0]              group_clk,
   input  logic                           rst_n,
 
   // Sequencer side
@@ -18,6 +19,7 @@ module vsu_spine #(
   output logic [TILES-1:0]               done_pass,
   output logic [TILES-1:0]               done_lane_error,
   output logic                           core_rst_n,
+  output logic [GROUPS-1:0]              group_rst_n,
 
   // Tile side
   output logic [TILES-1:0]               tile_rst_n,
@@ -38,10 +40,11 @@ module vsu_spine #(
   // spread along the row towards it. Each stage has a reset register of its
   // own beside it, so that the reset tree follows the spine one stage a cycle
   // and no register sees a reset wire longer than one stage. Only the valids
-  // are reset; a descriptor is read only with its valid.
-  logic [GROUP_STAGES:0]  group_reset [GROUPS];
-  logic [GROUPS-1:0]      group_valid_last;
-  logic [CTL_WIDTH-1:0]   group_desc_last [GROUPS];
+  // are reset; a descriptor is read only with its valid. Every register of a
+  // group runs on the core clock copy beside the group's tile pair.
+  logic [GROUPS-1:0][GROUP_STAGES:0]  group_reset;
+  logic [GROUPS-1:0]                  group_valid_last;
+  logic [GROUPS-1:0][CTL_WIDTH-1:0]   group_desc_last;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [GROUP_STAGES:0]                 reset_pipe;
@@ -53,11 +56,11 @@ module vsu_spine #(
     assign desc_pipe[0]  = ctl_desc;
 
     for (genvar stage = 1; stage <= GROUP_STAGES; stage++) begin : g_stage
-      always_ff @(posedge clk) begin
+      always_ff @(posedge group_clk[group]) begin
         reset_pipe[stage] <= reset_pipe[stage-1];
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge group_clk[group]) begin
         if (!reset_pipe[stage]) begin
           valid_pipe[stage] <= 1'b0;
         end else begin
@@ -65,7 +68,7 @@ module vsu_spine #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge group_clk[group]) begin
         desc_pipe[stage] <= desc_pipe[stage-1];
       end
     end
@@ -73,6 +76,7 @@ module vsu_spine #(
     assign group_reset[group]      = reset_pipe;
     assign group_valid_last[group] = valid_pipe[GROUP_STAGES];
     assign group_desc_last[group]  = desc_pipe[GROUP_STAGES];
+    assign group_rst_n[group]      = reset_pipe[GROUP_STAGES];
   end
 
   // --------------------------------------------------------------------------
@@ -80,18 +84,18 @@ module vsu_spine #(
   // --------------------------------------------------------------------------
 
   // The last stage of every pipeline sits at its tile's north edge.
-  logic                  tile_reset [TILES];
-  logic                  tile_valid [TILES];
-  logic [CTL_WIDTH-1:0]  tile_desc  [TILES];
+  logic [TILES-1:0]                 tile_reset;
+  logic [TILES-1:0]                 tile_valid;
+  logic [TILES-1:0][CTL_WIDTH-1:0]  tile_desc;
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     localparam int GROUP = tile / GROUP_TILES;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk[GROUP]) begin
       tile_reset[tile] <= group_reset[GROUP][GROUP_STAGES];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk[GROUP]) begin
       if (!tile_reset[tile]) begin
         tile_valid[tile] <= 1'b0;
       end else begin
@@ -99,7 +103,7 @@ module vsu_spine #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk[GROUP]) begin
       tile_desc[tile] <= group_desc_last[GROUP];
     end
 
@@ -128,7 +132,7 @@ module vsu_spine #(
       assign stage_reset[stage] = group_reset[GROUP][STAGES-stage];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk[GROUP]) begin
       if (!stage_reset[0]) begin
         done_pipe[0]  <= 1'b0;
         error_pipe[0] <= 1'b0;
@@ -139,7 +143,7 @@ module vsu_spine #(
     end
 
     for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
-      always_ff @(posedge clk) begin
+      always_ff @(posedge group_clk[GROUP]) begin
         if (!stage_reset[stage]) begin
           done_pipe[stage]  <= 1'b0;
           error_pipe[stage] <= 1'b0;

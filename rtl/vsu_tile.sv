@@ -86,6 +86,7 @@ module vsu_tile
   logic                rotate_east;
   logic [L-1:0][3:0]   rotate_hops;
   logic [L-1:0][2:0]   rotate_wait;
+  logic [L-1:0]        rotate_live;
 
   vsu_tile_ctrl #(
     .LANES_PER_TILE (L)
@@ -118,6 +119,7 @@ module vsu_tile
     .rotate_east     (rotate_east),
     .rotate_hops     (rotate_hops),
     .rotate_wait     (rotate_wait),
+    .rotate_live     (rotate_live),
     .done_pass       (done_pass),
     .done_lane_error (done_lane_error)
   );
@@ -183,6 +185,7 @@ module vsu_tile
   logic [L-1:0][7:0]  beat_be;
   logic [L-1:0][3:0]  beat_hops;
   logic [L-1:0][2:0]  beat_wait;
+  logic [L-1:0]       beat_live;
 
   vsu_butterfly #(
     .LANES (L)
@@ -197,12 +200,14 @@ module vsu_tile
     .east        (rotate_east),
     .hops        (rotate_hops),
     .wait_cycles (rotate_wait),
+    .live        (rotate_live),
     .out_valid   (beat_valid),
     .out_east    (beat_east),
     .out_data    (beat_data),
     .out_be      (beat_be),
     .out_hops    (beat_hops),
-    .out_wait    (beat_wait)
+    .out_wait    (beat_wait),
+    .out_live    (beat_live)
   );
 
   // --------------------------------------------------------------------------
@@ -225,6 +230,7 @@ module vsu_tile
     .beat_be         (beat_be),
     .beat_hops       (beat_hops),
     .beat_wait       (beat_wait),
+    .beat_live       (beat_live),
     .east_tx_data    (east_tx_data),
     .east_tx_be      (east_tx_be),
     .east_tx_hops    (east_tx_hops),

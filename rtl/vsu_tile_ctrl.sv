@@ -44,6 +44,7 @@ module vsu_tile_ctrl
   output logic                            rotate_east,
   output logic [LANES_PER_TILE-1:0][3:0]  rotate_hops,
   output logic [LANES_PER_TILE-1:0][2:0]  rotate_wait,
+  output logic [LANES_PER_TILE-1:0]       rotate_live,
 
   // Completion and errors
   output logic                            done_pass,
@@ -61,6 +62,7 @@ module vsu_tile_ctrl
   localparam logic [1:0] PHASE_A = 2'd0;
   localparam logic [1:0] PHASE_B = 2'd1;
   localparam logic [1:0] PHASE_C = 2'd2;
+  localparam logic [1:0] PHASE_L = 2'd3;
 
   // Descriptor fields still needed once the destination lanes are known
   typedef struct packed {
@@ -72,6 +74,7 @@ module vsu_tile_ctrl
     logic [2:0]  hop_base;
     logic [2:0]  rotate;
     logic [2:0]  pace;
+    logic        lead;
     logic [6:0]  beats;
     logic [6:0]  words;
     logic [3:0]  shift_plain;
@@ -92,6 +95,9 @@ module vsu_tile_ctrl
     logic                 up;
     logic                 east;
     logic [2:0]           pace;
+    logic                 lead;
+    logic [L-1:0]         lag;
+    logic [L-1:0]         lead_slot;
     logic [6:0]           words;
     logic [6:0]           middle;
     logic                 words_zero;
@@ -238,6 +244,7 @@ module vsu_tile_ctrl
     staged.hop_base      <= head.hop_base;
     staged.rotate        <= head.rotate;
     staged.pace          <= head.pace;
+    staged.lead          <= head.lead;
     staged.beats         <= head.beats;
     staged.words         <= head.words;
     staged.shift_plain   <= head.shift_plain;
@@ -273,10 +280,12 @@ module vsu_tile_ctrl
     logic [2:0]       hop_count;
     logic             closure;
     logic             element_odd;
+    logic [L-1:0]     lead_source;
 
     prepared.up          = staged.up;
     prepared.east        = staged.east;
     prepared.pace        = staged.pace;
+    prepared.lead        = staged.lead;
     prepared.words       = staged.words;
     prepared.middle      = staged.beats - staged.words;
     prepared.words_zero  = staged.words == 7'd0;
@@ -337,6 +346,17 @@ module vsu_tile_ctrl
       end
       prepared.wait_cycles[lane] = 3'(MAX_WAIT) - hop_count - {2'd0, closure};
     end
+
+    // Carry lanes that take their whole word from the previous source word
+    // run a beat ahead of the other lanes; the butterfly slot of each word
+    // follows the rotation.
+    for (int lane = 0; lane < L; lane++) begin
+      lead_source[lane]  = staged.lead && staged_carry[lane];
+      prepared.lag[lane] = staged.lead && !staged_carry[lane];
+    end
+    for (int slot = 0; slot < L; slot++) begin
+      prepared.lead_slot[slot] = lead_source[(slot + L - int'(prepared.amount)) % L];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -391,6 +411,8 @@ module vsu_tile_ctrl
   // An operation runs up to three phases of slots. Slide up: q beats with no
   // source, then the funnelled beats, then q discarded source beats. Slide
   // down: q discarded source beats, the funnelled beats, then q zero beats.
+  // A slide up with lead lanes starts with one launch more, in which only the
+  // lead lanes take part, and its lead lanes sit out the last launch.
   logic [1:0] phase;
   logic [6:0] remain;
   logic       last_slot;
@@ -404,6 +426,8 @@ module vsu_tile_ctrl
   logic       kind_source;
   logic       kind_empty;
   logic       kind_discard;
+  logic       kind_lead;
+  logic       last_launch;
   logic       have_one;
   logic       have_two;
   logic       pace_ok;
@@ -414,7 +438,8 @@ module vsu_tile_ctrl
   logic       accept;
 
   assign kind_source  = active_valid && (phase == PHASE_B);
-  assign kind_empty   = active_valid && (active.up ? (phase == PHASE_A) : (phase == PHASE_C));
+  assign kind_empty   = active_valid && (active.up ? ((phase == PHASE_A) || (phase == PHASE_L)) : (phase == PHASE_C));
+  assign kind_lead    = active_valid && (phase == PHASE_L);
   assign kind_discard = active_valid && (active.up ? (phase == PHASE_C) : (phase == PHASE_A));
   assign have_one     = buffer_count != 2'd0;
   assign have_two     = buffer_count[1];
@@ -426,6 +451,7 @@ module vsu_tile_ctrl
   assign keep_prev    = advance && kind_source && active.up;
   assign phase_end    = advance && last_slot;
   assign op_end       = phase_end && ((phase == PHASE_C) || ((phase == PHASE_B) && active.words_zero));
+  assign last_launch  = launch && last_slot && (phase == PHASE_B);
   assign active_load  = next_valid && (!active_valid || op_end);
   assign accept       = ready_q && (&lane_in_valid);
 
@@ -442,11 +468,15 @@ module vsu_tile_ctrl
     up_next           = active.up;
     if (active_load) begin
       up_next           = next_op.up;
-      phase_next        = next_op.words_zero ? PHASE_B : PHASE_A;
-      remain_next       = next_op.words_zero ? next_op.middle : next_op.words;
-      first_middle_next = next_op.words_zero;
+      phase_next        = next_op.lead ? PHASE_L : (next_op.words_zero ? PHASE_B : PHASE_A);
+      remain_next       = next_op.lead ? 7'd1 : (next_op.words_zero ? next_op.middle : next_op.words);
+      first_middle_next = !next_op.lead && next_op.words_zero;
     end else if (phase_end) begin
-      if ((phase == PHASE_A) && !active.middle_zero) begin
+      if ((phase == PHASE_L) && !active.words_zero) begin
+        phase_next        = PHASE_A;
+        remain_next       = active.words;
+        first_middle_next = 1'b0;
+      end else if ((phase == PHASE_L) || ((phase == PHASE_A) && !active.middle_zero)) begin
         phase_next        = PHASE_B;
         remain_next       = active.middle;
         first_middle_next = 1'b1;
@@ -466,7 +496,7 @@ module vsu_tile_ctrl
   logic       last_next;
   logic [3:0] operand_next;
 
-  assign empty_next = up_next ? (phase_next == PHASE_A) : (phase_next == PHASE_C);
+  assign empty_next = up_next ? ((phase_next == PHASE_A) || (phase_next == PHASE_L)) : (phase_next == PHASE_C);
   assign last_next  = remain_next == 7'd1;
 
   always_comb begin
@@ -514,11 +544,15 @@ module vsu_tile_ctrl
     end
   end
 
-  // Lane copies of the slot controls
+  // Lane copies of the slot controls; lagging lanes are a beat behind
+  logic [L-1:0] lag_next;
+
+  assign lag_next = active_load ? next_op.lag : active.lag;
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < L; lane++) begin
       operand_select[lane] <= operand_next;
-      beat[lane]           <= beat_next;
+      beat[lane]           <= lag_next[lane] ? beat_next - 6'd1 : beat_next;
     end
   end
 
@@ -584,7 +618,9 @@ module vsu_tile_ctrl
 
   always_comb begin
     if (!active_valid) begin
-      limit = (next_valid && !(next_op.up && !next_op.words_zero)) ? 2'd1 : 2'd0;
+      limit = (next_valid && !(next_op.up && (!next_op.words_zero || next_op.lead))) ? 2'd1 : 2'd0;
+    end else if (phase == PHASE_L) begin
+      limit = 2'd0;
     end else if (phase == PHASE_A) begin
       limit = !active.up ? 2'd3 : (phase_end ? limit_middle : 2'd0);
     end else if (phase == PHASE_B) begin
@@ -658,6 +694,13 @@ module vsu_tile_ctrl
     rotate_east   <= active.east;
     rotate_hops   <= active.hops;
     rotate_wait   <= active.wait_cycles;
+    if (kind_lead) begin
+      rotate_live <= active.lead_slot;
+    end else if (active.lead && last_launch) begin
+      rotate_live <= ~active.lead_slot;
+    end else begin
+      rotate_live <= '1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -666,14 +709,20 @@ module vsu_tile_ctrl
 
   // Every word is presented a fixed number of cycles after its launch, so the
   // pass ends that many cycles after its last beat launched.
+  // With lead lanes the other lanes finish a pass one launch later.
   logic [LATENCY-1:0] pass_end;
+  logic [5:0]         beat_lag;
+  logic               pass_last;
+
+  assign beat_lag  = beat_index - 6'd1;
+  assign pass_last = active.lead ? (!kind_lead && (&beat_lag[LOG_WORDS-1:0])) : (&beat_index[LOG_WORDS-1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_end        <= '0;
       done_lane_error <= 1'b0;
     end else begin
-      pass_end        <= {pass_end[LATENCY-2:0], launch && (&beat_index[LOG_WORDS-1:0])};
+      pass_end        <= {pass_end[LATENCY-2:0], launch && pass_last};
       done_lane_error <= ready_q && (|lane_in_valid) && !(&lane_in_valid);
     end
   end
