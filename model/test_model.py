@@ -100,9 +100,12 @@ class Semantics(unittest.TestCase):
         self.assertEqual(vm.credits(o), [(12, 0, 0), (13, 0, 0), (14, 0, 0), (15, 1, 0)])
 
     def test_rate_table(self):
-        table = {1: 1, 8: 1, 9: 3, 16: 3, 17: 4, 24: 4, 25: 5, 32: 5}
+        table = {0: 1, 1: 1, 8: 1, 9: 3, 16: 3, 17: 4, 24: 4, 25: 5, 32: 5}
         for d, s in table.items():
             self.assertEqual(vm.spacing_for_distance(d), s)
+            self.assertEqual(vm.Operation(vm.SEGMENT_UP, 0, 0, seg=6, offset=d).register_cycles(), vm.W * s)
+        self.assertEqual(vm.spacing_for_distance(5, lpt=4), 3)
+        self.assertEqual(vm.spacing_for_distance(13, lpt=4), 5)
         o = vm.Operation(vm.SLIDE_UP, 0, 0, offset=40, vl=0)
         self.assertEqual((o.distance(), o.eastbound()), (24, False))
         o = vm.Operation(vm.SLIDE_DOWN, 0, 0, offset=32, vl=0)
@@ -118,12 +121,65 @@ class Semantics(unittest.TestCase):
         dep = vm.dependencies(o)
         self.assertEqual(dep[0][31], -1)
         self.assertEqual(dep[0][32], 0)
-        self.assertEqual(dep[1][0], 1)
+        self.assertEqual(dep[1][0], 0)
+        self.assertEqual(dep[1][32], 1)
+        o = vm.Operation(vm.SLIDE_DOWN, 0, 0, offset=17, vl=2048)
+        dep = vm.dependencies(o)
+        self.assertEqual((dep[0][0], dep[0][46], dep[0][47], dep[3][47]), (0, 0, 1, 3))
         o = vm.Operation(vm.SLIDE_DOWN, 3, 0, offset=70, vl=256)
         dep = vm.dependencies(o)
         self.assertEqual(dep[0][0], 1)
         self.assertEqual(dep[0][58], 2)
         self.assertEqual(dep[3][0], -1)
+
+
+class LeadLanes(unittest.TestCase):
+
+    def test_examples(self):
+        cases = [
+            # op, sew, lmul, k, lead lanes, slots
+            (vm.SLIDE_UP, 3, 0, 2 * 64 + 40, True, vm.W + 2 + 1),
+            (vm.SLIDE_UP, 3, 1, 64 + 12, True, 2 * vm.W + 1 + 1),
+            (vm.SLIDE_UP, 0, 0, 7 * 64 + 20, True, vm.W + 1),
+            (vm.SLIDE_UP, 1, 0, 3 * 64 + 10, True, vm.W + 1),
+            (vm.SLIDE_UP, 3, 0, 9, True, vm.W + 1),
+            (vm.SLIDE_UP, 3, 0, 8, False, vm.W),
+            (vm.SLIDE_UP, 3, 0, 56, False, vm.W),
+            (vm.SLIDE_UP, 2, 0, 32, False, vm.W),
+            (vm.SLIDE_UP, 3, 0, 255, False, vm.W + 3),
+            (vm.SLIDE_UP, 3, 0, 256, False, 2 * vm.W),
+            (vm.SLIDE_DOWN, 3, 1, 84, False, 2 * vm.W + 1),
+            (vm.SLIDE_DOWN, 3, 0, 32, False, vm.W),
+            (vm.SEGMENT_UP, 3, 0, 31, False, vm.W),
+        ]
+        for op, sew, lmul, k, lead, slots in cases:
+            o = vm.Operation(op, sew, lmul, seg=6, offset=k, vl=0)
+            self.assertEqual((o.has_lead_lanes(), o.slots()), (lead, slots), (op, sew, lmul, k))
+        o = vm.Operation(vm.SLIDE_UP, 3, 0, offset=17, vl=0)
+        self.assertEqual(o.register_cycles(), (vm.W + 1) * 4)
+        self.assertEqual(vm.Operation(vm.SLIDE_DOWN, 3, 0, offset=33).register_cycles(), vm.W * 5)
+
+    def test_against_dependencies(self):
+        """A lead lane's word depends on a source word one earlier than the
+        latest that the other lanes of its beat need."""
+        rng = random.Random(3)
+        seen = 0
+        for _ in range(300):
+            o = vm.random_operation(rng)
+            o.op = rng.randrange(2)
+            if rng.randrange(2):
+                o.offset = vm.N * rng.randrange(max(1, o.vlmax // vm.N)) + rng.randint(9, 55)
+            if not o.has_lead_lanes():
+                continue
+            seen += 1
+            dep = vm.dependencies(o)
+            lead = o.lead_lanes()
+            for beat in range(o.beats()):
+                others = max(dep[beat][lane] for lane in range(vm.N) if not lead[lane])
+                for lane in range(vm.N):
+                    if lead[lane] and dep[beat][lane] >= 0:
+                        self.assertEqual(dep[beat][lane], others - 1, (o, beat, lane))
+        self.assertGreater(seen, 20)
 
 
 class RegisterMap(unittest.TestCase):

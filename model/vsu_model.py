@@ -105,7 +105,9 @@ class Operation:
         return self.split()[2]
 
     def slots(self):
-        return self.beats() + (0 if self.illegal() else self.word_shift())
+        if self.illegal():
+            return 0
+        return self.beats() + self.word_shift() + int(self.has_lead_lanes())
 
     def lane_shift(self):
         return self.split()[1]
@@ -122,8 +124,27 @@ class Operation:
     def spacing(self, lpt=LANES_PER_TILE):
         return spacing_for_distance(self.distance(), lpt)
 
+    def has_lead_lanes(self, lpt=LANES_PER_TILE):
+        """In a far slide up with r + SEW/8 = 8 the carry lanes take every
+        byte of each word from the source word before the one that the other
+        lanes need. They are presented one launch earlier, which costs the
+        operation one more slot."""
+        if self.illegal() or self.op != SLIDE_UP:
+            return False
+        _, _, q, r = self.split()
+        if hops_for_distance(self.distance(), lpt) < 2 or q >= self.m * W:
+            return False
+        return r + self.element_bytes == 8
+
+    def lead_lanes(self):
+        """Destination lanes that lead, as a list of booleans."""
+        s = self.lane_shift()
+        return [self.has_lead_lanes() and lane < s for lane in range(N)]
+
     def register_cycles(self):
-        return W * self.spacing()
+        """Cycles a register in a stream of equal operations, one beat
+        spacing a slot."""
+        return self.slots() * self.spacing() / self.m
 
 
 def hops_for_distance(d, lpt=LANES_PER_TILE):
@@ -194,10 +215,8 @@ def execute(o, source):
 
 
 def dependencies(o):
-    """Later operand word of each destination word, or -1 when it reads
-    none. Masking by vstart and vl is ignored. A slide up funnels each word
-    with the one before it, so the current word counts as an operand even
-    where only bytes of the previous word are taken (carry lanes)."""
+    """Latest source word that supplies a byte of each destination word, or
+    -1 when none does. Masking by vstart and vl is ignored."""
     beats = o.beats()
     dep = [[-1] * N for _ in range(beats)]
     esize = o.element_bytes
@@ -210,10 +229,6 @@ def dependencies(o):
         for b in range(esize):
             beat = (offset + b) // 8
             dep[beat][lane] = max(dep[beat][lane], (src_offset + b) // 8)
-    if o.op == SLIDE_UP:
-        q = o.word_shift()
-        for beat in range(beats):
-            dep[beat] = [max(d, beat - q) if d >= 0 else d for d in dep[beat]]
     return dep
 
 

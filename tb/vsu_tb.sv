@@ -13,11 +13,12 @@ module vsu_tb;
   localparam int CREDIT_DELAY    = 8;
   localparam int LATENCY_LIMIT   = 14;
   localparam int RESET_GRACE     = 8;
+  localparam int RESET_CYCLES    = 8;
   localparam int MAX_PASSES      = 8;
   localparam int MAX_OPERATIONS  = 8;
   localparam int STALL_LIMIT     = 3000;
   localparam real HCLK_PERIOD    = 2.0;
-  localparam real WATCHDOG_NS    = 25000.0;
+  localparam real WATCHDOG_NS    = 40000.0;
 
   localparam bit [11:0] REG_ID           = 12'h000;
   localparam bit [11:0] REG_CTRL         = 12'h004;
@@ -33,10 +34,10 @@ module vsu_tb;
   logic                    clk = 0;
   logic                    rst_n = 0;
   logic                    hclk = 0;
-  logic                    shift_clk0 = 0;
-  logic                    shift_clk1 = 0;
-  logic                    shift_clk2 = 0;
-  logic                    shift_clk3 = 0;
+  logic                    shift_clk0;
+  logic                    shift_clk1;
+  logic                    shift_clk2;
+  logic                    shift_clk3;
   logic                    test_mode = 0;
   logic                    scan_en = 0;
   logic [SCAN_WIDTH-1:0]   scan_in = '0;
@@ -79,6 +80,11 @@ module vsu_tb;
 
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
+
+  // capture pulses on all four shift clocks together, in step with clk
+  logic capture_pulses = 0;
+
+  assign {shift_clk3, shift_clk2, shift_clk1, shift_clk0} = {4{capture_pulses & clk}};
 
   scilla_vsu dut (
     .clk            (clk),
@@ -176,6 +182,11 @@ module vsu_tb;
   int    source_queue[$];
   int    expect_words[LANES][$];
   int    expect_credits[$];
+  int    flight_words[LANES][$];
+  int    flight_credits[$];
+  bit    flight_checked = 0;
+  int    flight_word_count = 0;
+  int    flight_credit_count = 0;
 
   int    expected_words = 0;
   int    pending_beats = 0;
@@ -285,11 +296,18 @@ module vsu_tb;
       core_reset_request = 0;
       rst_n              = 0;
       grace_until        = cycle + RESET_GRACE;
+      for (int l = 0; l < LANES; l++)
+        flight_words[l] = expect_words[l];
+      flight_credits = expect_credits;
+      flight_checked = checks_on;
       discard_traffic();
     end
     if (core_release_request) begin
       core_release_request = 0;
       rst_n                = 1;
+      for (int l = 0; l < LANES; l++)
+        flight_words[l].delete();
+      flight_credits.delete();
       if (release_op != null)
         issue_queue.push_back(release_op.id);
       release_op = null;
@@ -376,6 +394,48 @@ module vsu_tb;
     return cycle <= grace_until;
   endfunction
 
+  // Until the core reset has passed its synchronizer, words and credits may
+  // still leave, but only for work that was in flight, and a credit only
+  // once its pass has ended on every lane.
+  function automatic void check_in_flight();
+    vsu_op o;
+    int    item;
+    int    pass;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_out_valid[l] !== 1'b1)
+        continue;
+      if (flight_words[l].size() == 0) begin
+        fail($sformatf("lane %0d presented a word in the core reset with none in flight", l));
+        continue;
+      end
+      item = flight_words[l].pop_front();
+      o    = ops[item / 64];
+      flight_word_count++;
+      if (item % 64 % WORDS == WORDS - 1) begin
+        pass = (item % 64) / WORDS;
+        o.pass_lanes[pass]++;
+        o.pass_done_cycle[pass] = cycle;
+      end
+    end
+    if (credit_valid === 1'b1) begin
+      if (flight_credits.size() == 0) begin
+        fail($sformatf("credit vd %0d in the core reset with none in flight", credit_vd));
+      end else begin
+        item = flight_credits.pop_front();
+        o    = ops[item / 16];
+        pass = item % 16;
+        flight_credit_count++;
+        if (credit_vd !== 5'(o.vd + pass) || credit_last !== (o.illegal || pass == o.m - 1)
+            || credit_error !== o.illegal)
+          fail($sformatf("%s pass %0d: credit in the core reset with vd %0d last %b error %b", o.describe(), pass,
+                         credit_vd, credit_last, credit_error));
+        if (!o.illegal && (o.pass_lanes[pass] != LANES || o.pass_done_cycle[pass] >= cycle))
+          fail($sformatf("%s pass %0d: credit in the core reset before its last word on every lane (%0d lanes done)",
+                         o.describe(), pass, o.pass_lanes[pass]));
+      end
+    end
+  endfunction
+
   function automatic void check_cycle();
     vsu_op o;
     int    item;
@@ -406,8 +466,11 @@ module vsu_tb;
                        issue_ready, ready, lane_out_valid, credit_valid));
       return;
     end
-    if (!rst_n)
+    if (!rst_n) begin
+      if (flight_checked)
+        check_in_flight();
       return;
+    end
 
     retiring_now = credit_valid && credit_last && !credit_error;
 
@@ -484,6 +547,7 @@ module vsu_tb;
       if (got_be !== o.enable[index] || (got & mask) !== (o.data[index] & mask))
         fail($sformatf("%s beat %0d lane %0d: got %h be %h, expected %h be %h",
                        o.describe(), item % 64, l, got, got_be, o.data[index], o.enable[index]));
+      o.out_cycle[index] = cycle;
       if (l == 0 && item % 64 == 0)
         o.first_out_cycle = cycle;
 
@@ -816,9 +880,38 @@ module vsu_tb;
   // ---------------------------------------------------------------------------
   // Run: sweep of the rate table
   // ---------------------------------------------------------------------------
+  // Lane 0 is a lead lane wherever an operation has them, so it presents its
+  // first word in the operation's first slot and the spacing of those words
+  // gives each operation's slots.
+  task automatic rate_chain(vsu_op chain[$], string label, output real measured);
+    int  registers;
+    int  cycles;
+    int  leads;
+    real expected;
+    foreach (chain[i])
+      issue(chain[i]);
+    wait_idle();
+
+    registers = 0;
+    cycles    = 0;
+    leads     = 0;
+    for (int i = 1; i < chain.size() - 1; i++) begin
+      registers += chain[i].m;
+      cycles    += chain[i].slots * chain[i].spacing;
+      leads     += chain[i].lead;
+    end
+    measured = register_cycles(chain[1], chain[chain.size() - 1], registers);
+    expected = real'(cycles) / real'(registers);
+    $display("%s: %0.1f cycles a register (table %0.1f, %0d of %0d with lead lanes)", label, measured, expected, leads,
+             chain.size() - 2);
+    if (measured > expected)
+      fail($sformatf("%s: %0.2f cycles a register, table %0.2f", label, measured, expected));
+  endtask
+
   task automatic run_sweep();
     int  distances[11] = '{1, 8, 9, 12, 16, 17, 24, 25, 28, 31, 32};
     real far;
+    real measured;
     far = 0.0;
     foreach (distances[n]) begin
       for (int variant = 0; variant < 4; variant++) begin
@@ -826,9 +919,6 @@ module vsu_tb;
         int    d;
         int    k;
         int    op;
-        real   measured;
-        real   expected;
-        chain.delete();
         d  = distances[n];
         op = variant % 2;
         k  = variant < 2 ? d : LANES - d;
@@ -836,17 +926,25 @@ module vsu_tb;
           int sew;
           sew = random_below(4);
           chain.push_back(make_op(op, sew, 0, 1, k, 0, VLEN / (8 << sew), 2 * i));
-          issue(chain[i]);
         end
-        wait_idle();
-        measured = register_cycles(chain[1], chain[5], 4);
-        expected = real'(WORDS * spacing_for_distance(d));
-        $display("distance %2d %s by %2d: %0.1f cycles a register (table %0.1f)", d, op != 0 ? "down" : "up  ",
-                 k, measured, expected);
-        if (measured > expected)
-          fail($sformatf("distance %0d: %0.2f cycles a register, table %0.1f", d, measured, expected));
+        rate_chain(chain, $sformatf("distance %2d %s by %2d", d, op != 0 ? "down" : "up  ", k), measured);
         if (d == 32 && measured > far)
           far = measured;
+      end
+    end
+
+    // far slides with a word displacement, lead lanes and two registers
+    begin
+      int operations[6] = '{SLIDE_DOWN, SLIDE_UP, SLIDE_UP, SLIDE_UP, SLIDE_UP, SLIDE_UP};
+      int sews[6]       = '{3, 3, 3, 0, 3, 3};
+      int lmuls[6]      = '{1, 0, 1, 0, 1, 0};
+      int ks[6]         = '{84, 168, 168, 468, 76, 10};
+      foreach (ks[n]) begin
+        vsu_op chain[$];
+        for (int i = 0; i < 6; i++)
+          chain.push_back(make_op(operations[n], sews[n], lmuls[n], 1, ks[n], 0, (1 << lmuls[n]) * VLEN / (8 << sews[n]),
+                                  2 * i));
+        rate_chain(chain, chain[0].describe(), measured);
       end
     end
     $display("FIGURE far_register_cycles %0.1f", far);
@@ -898,12 +996,31 @@ module vsu_tb;
     issue(o);
     wait_idle();
     wait_cycles(20);
-    if (measure_latency)
+    if (measure_latency) begin
       $display("%s: latency %0d cycles", o.describe(), o.latency);
+      check_lead(o);
+    end
   endtask
 
+  // lead lanes present each word exactly one beat spacing before the rest of its beat
+  function automatic void check_lead(vsu_op o);
+    int index;
+    int reference;
+    if (!o.lead)
+      return;
+    for (int b = 0; b < o.beats; b++) begin
+      reference = o.out_cycle[b * LANES + LANES - 1];
+      for (int l = 0; l < LANES; l++) begin
+        index = b * LANES + l;
+        if (o.out_cycle[index] + (o.lead_lane(l) ? o.spacing : 0) != reference)
+          fail($sformatf("%s beat %0d lane %0d: presented in cycle %0d, lane %0d in cycle %0d, expected %0d cycles apart",
+                         o.describe(), b, l, o.out_cycle[index], LANES - 1, reference, o.lead_lane(l) ? o.spacing : 0));
+      end
+    end
+  endfunction
+
   task automatic run_latency();
-    int ks[6] = '{1, 31, 32, 33, 63, 70};
+    int ks[12] = '{1, 12, 16, 17, 24, 25, 31, 32, 33, 63, 70, 84};
     measure_latency = 1;
     for (int sew = 0; sew < 4; sew++)
       foreach (ks[i]) begin
@@ -914,6 +1031,21 @@ module vsu_tb;
     alone(make_op(SLIDE_DOWN, 3, 1, 1, 70, 0, 512, 4));
     alone(make_op(SLIDE_UP, 3, 1, 1, 96, 0, 512, 4));
     alone(make_op(SLIDE_DOWN, 3, 0, 1, 160, 0, 256, 4));
+
+    // far slides with a word displacement, lead lanes and two registers
+    alone(make_op(SLIDE_DOWN, 3, 1, 1, 84, 0, 512, 4));
+    alone(make_op(SLIDE_DOWN, 3, 1, 1, 64 + 31, 0, 512, 4));
+    alone(make_op(SLIDE_UP, 3, 0, 1, 2 * 64 + 40, 0, 256, 4));
+    alone(make_op(SLIDE_UP, 3, 1, 1, 2 * 64 + 40, 0, 512, 4));
+    alone(make_op(SLIDE_UP, 3, 1, 1, 5 * 64 + 32, 0, 512, 4));
+    alone(make_op(SLIDE_UP, 0, 0, 1, 7 * 64 + 20, 0, 2048, 4));
+    alone(make_op(SLIDE_UP, 0, 1, 1, 15 * 64 + 20, 0, 4096, 4));
+    alone(make_op(SLIDE_UP, 1, 1, 1, 3 * 64 + 25, 0, 2048, 4));
+    alone(make_op(SLIDE_UP, 2, 1, 1, 64 + 30, 0, 1024, 4));
+    alone(make_op(SLIDE_UP, 3, 1, 1, 64 + 12, 0, 512, 4));
+    alone(make_op(SLIDE_UP, 1, 0, 1, 3 * 64 + 10, 0, 1024, 4));
+    alone(make_op(SLIDE_DOWN, 0, 1, 1, 8 * 64 + 17, 0, 4096, 4));
+    alone(make_op(SLIDE_DOWN, 2, 1, 1, 6 * 64 + 24, 0, 1024, 4));
     alone(make_op(SEGMENT_UP, 0, 0, 6, 32, 0, 2048, 4));
     alone(make_op(SEGMENT_DOWN, 3, 0, 6, 31, 0, 256, 4));
     $display("FIGURE first_word_latency %0d", max_latency);
@@ -928,6 +1060,17 @@ module vsu_tb;
     wait_idle();
   endtask
 
+  // slide up whose carry lanes lead (r + SEW / 8 = 8), displaced by the given number of whole words
+  function automatic vsu_op lead_op(int sew, int lmul, int words, int vstart, int vl, int vd);
+    int bytes;
+    int groups;
+    bytes  = 1 << sew;
+    groups = (8 * words + 8 - bytes) / bytes;
+    lead_op = make_op(SLIDE_UP, sew, lmul, 1, groups * LANES + random_range(9, 55), vstart, vl, vd);
+    if (!lead_op.lead || lead_op.word_shift != words)
+      fail($sformatf("bench: %s has no lead lanes or not %0d words of displacement", lead_op.describe(), words));
+  endfunction
+
   task automatic run_align();
     // word displacement q > 0
     followed(make_op(SLIDE_DOWN, 3, 0, 1, 128, 0, 256, 2));
@@ -939,6 +1082,45 @@ module vsu_tb;
     followed(make_op(SLIDE_DOWN, 0, 0, 1, 583, 0, 2048, 2));
     followed(make_op(SLIDE_DOWN, 3, 1, 1, 320, 0, 512, 2));
     followed(make_op(SLIDE_UP, 2, 2, 1, 1000, 3, 1800, 4));
+    // far slides with lead lanes and without, alone and back to back
+    followed(make_op(SLIDE_DOWN, 3, 1, 1, 84, 0, 512, 2));
+    followed(make_op(SLIDE_UP, 3, 1, 1, 2 * 64 + 40, 0, 512, 2));
+    followed(make_op(SLIDE_UP, 0, 0, 1, 7 * 64 + 20, 0, 2048, 2));
+    followed(make_op(SLIDE_UP, 3, 1, 1, 64 + 12, 5, 500, 2));
+    followed(make_op(SLIDE_DOWN, 1, 1, 1, 4 * 64 + 25, 7, 2000, 2));
+    for (int i = 0; i < 24; i++) begin
+      int sew;
+      int lmul;
+      int vlmax;
+      sew   = random_below(4);
+      lmul  = random_below(2);
+      vlmax = (1 << lmul) * VLEN / (8 << sew);
+      issue(make_op(random_below(2), sew, lmul, 1, LANES * random_below(vlmax / LANES) + random_range(9, 55), 0, vlmax,
+                    2 * random_below(16)));
+    end
+    wait_idle();
+    // lead lanes with a word displacement, each followed at once by another operation
+    for (int sew = 0; sew < 4; sew++) begin
+      for (int n = 0; n < 6; n++) begin
+        vsu_op o;
+        vsu_op next;
+        int    vlmax;
+        vlmax = (1 << (n % 2)) * VLEN / (8 << sew);
+        o     = lead_op(sew, n % 2, random_range(1, 2), n == 4 ? random_below(vlmax / 2) : 0,
+                        n == 5 ? random_range(vlmax / 2, vlmax) : vlmax, 2 * n);
+        case (n)
+          0, 1:    next = lead_op(random_below(4), random_below(2), random_range(1, 2), 0, 256, 12);
+          2:       next = make_op(SLIDE_DOWN, random_below(4), 1, 1, LANES + random_range(9, 55), 0, 512, 12);
+          3:       next = make_op(SEGMENT_UP + random_below(2), 3, 0, 6, random_range(1, 40), 0, 256, 12);
+          default: next = make_op(random_below(2), random_below(4), 0, 1, 1, 0, 256, 12);
+        endcase
+        issue(o);
+        issue(next);
+        wait_idle();
+        check_lead(o);
+      end
+    end
+
     // k at and beyond VLMAX
     for (int sew = 0; sew < 4; sew++) begin
       int vlmax;
@@ -1054,6 +1236,56 @@ module vsu_tb;
     expect_read(REG_STATUS, 32'h0001_0000, 32'h0001_0F01);
     for (int i = 0; i < 10; i++)
       issue(random_op(1));
+    wait_idle();
+
+    // shortest reset at each cycle of an operation's way from issue to credit
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 36; delay++) begin
+        vsu_op o;
+        case (kind)
+          0:       o = make_op(SLIDE_UP, 3, 1, 1, random_range(1, 8), 0, 512, 2);
+          1:       o = lead_op(random_below(4), 1, 1, 0, 512, 4);
+          default: o = random_op(0);
+        endcase
+        issue(o);
+        issue(random_op(0));
+        for (int t = 0; t < 200 && !o.issued; t++)
+          @(posedge clk);
+        wait_cycles(delay);
+        core_reset_clean();
+      end
+    end
+
+    // and at each cycle of a completion's way to the credit port
+    for (int delay = 0; delay < 14; delay++) begin
+      vsu_op o;
+      case (delay % 4)
+        0:       o = make_op(SLIDE_UP, 3, 1, 1, 64 + 20, 0, 512, 2);
+        1:       o = make_op(SLIDE_DOWN, 0, 1, 1, 17, 0, 4096, 4);
+        2:       o = make_op(SEGMENT_UP, 2, 0, 6, 9, 0, 512, 6);
+        default: o = make_op(SLIDE_UP, 1, 0, 1, 1, 0, 1024, 8);
+      endcase
+      issue(o);
+      issue(random_op(0));
+      for (int t = 0; t < 400 && o.pass_lanes[0] != LANES; t++)
+        @(posedge clk);
+      wait_cycles(delay);
+      core_reset_clean();
+    end
+    $display("%0d words and %0d credits left while core resets took hold", flight_word_count, flight_credit_count);
+  endtask
+
+  // Nothing of the discarded traffic may follow a core reset, and the core
+  // registers and the next operations must start afresh.
+  task automatic core_reset_clean();
+    core_reset(RESET_CYCLES - 1);
+    wait_cycles(int'($ceil(RESET_GRACE * HCLK_PERIOD / period_ns)) + 2);
+    expect_read(REG_ERROR, 32'h0, 32'h3);
+    expect_read(REG_STATUS, 32'h0001_0000, 32'h0001_0F01);
+    expect_read(REG_OP_COUNT, 32'h0);
+    expect_read(REG_CREDIT_COUNT, 32'h0);
+    issue(random_op(0));
+    issue(random_op(0));
     wait_idle();
   endtask
 
@@ -1237,6 +1469,8 @@ module vsu_tb;
     expect_read(REG_CREDIT_COUNT, given_credits);
     expect_write(REG_CREDIT_COUNT, 32'h1234_5678);
     expect_read(REG_CREDIT_COUNT, 32'h0);
+    accepted_ops  = 0;
+    given_credits = 0;
 
     // passes in flight while the lanes hold back
     lanes_hold = 1;
@@ -1381,6 +1615,49 @@ module vsu_tb;
       followed(make_op(SEGMENT_DOWN, sew, 1, 6, 2 * vlmax + 3, 0, 2 * vlmax, 8));
     end
 
+    // segment shifts with vstart below k, within the first segment and later ones
+    for (int seg = 1; seg <= 6; seg++) begin
+      for (int sew = 0; sew < 4; sew++) begin
+        int g;
+        int k;
+        int lmul;
+        int vlmax;
+        g     = 1 << seg;
+        lmul  = random_below(2);
+        vlmax = (1 << lmul) * VLEN / (8 << sew);
+        k     = random_range(1, g - 1);
+        issue(make_op(SEGMENT_UP, sew, lmul, seg, k, random_below(k), vlmax, 2 * random_below(16)));
+        issue(make_op(SEGMENT_UP, sew, lmul, seg, k, g * random_range(1, 3) + random_below(k),
+                      random_range(vlmax / 2, vlmax), 2 * random_below(16)));
+        issue(make_op(SEGMENT_DOWN, sew, lmul, seg, k, random_below(k), vlmax, 2 * random_below(16)));
+      end
+      wait_idle();
+    end
+
+    // short operations behind held lanes, as many as the unit takes
+    begin
+      vsu_op     held[$];
+      int        taken;
+      bit [31:0] data;
+      bit        error;
+      lanes_hold = 1;
+      for (int i = 0; i < 12; i++) begin
+        int sew;
+        sew = random_below(4);
+        held.push_back(make_op(i % 4, sew, 0, random_range(1, 6), random_range(1, 8), 0, VLEN / (8 << sew), i));
+        issue(held[i]);
+      end
+      wait_cycles(100);
+      taken = 0;
+      foreach (held[i])
+        taken += held[i].issued;
+      ahb_read(REG_STATUS, data, error);
+      if (taken != MAX_OPERATIONS || error || data[11:8] !== 4'(MAX_PASSES) || data[0] !== 1'b1)
+        fail($sformatf("%0d short operations taken behind held lanes, STATUS %h%s", taken, data, error_note(error)));
+      lanes_hold = 0;
+      wait_idle();
+    end
+
     // many operations queued behind held lanes
     lanes_hold = 1;
     for (int i = 0; i < 24; i++)
@@ -1406,6 +1683,19 @@ module vsu_tb;
     wait_cycles(150);
     lanes_hold = 0;
     wait_idle();
+
+    // Capture mode: every partition runs on its own shift clock, here pulsed
+    // together at the core clock's rate. The bus stays idle meanwhile, since
+    // the fabric side then runs on the same clock as the core.
+    @(negedge clk);
+    test_mode      = 1;
+    capture_pulses = 1;
+    for (int i = 0; i < 16; i++)
+      issue(i % 4 == 1 ? lead_op(random_below(4), random_below(2), random_range(1, 2), 0, 256, 2 * i) : random_op(0));
+    wait_idle();
+    @(negedge clk);
+    capture_pulses = 0;
+    test_mode      = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1495,6 +1785,10 @@ module vsu_tb;
     // nothing more may arrive
     wait_idle();
     wait_cycles(40);
+
+    // counters match the traffic seen since the last reset or clear
+    expect_read(REG_OP_COUNT, accepted_ops);
+    expect_read(REG_CREDIT_COUNT, given_credits);
     $display("%0d operations, %0d credits, %0d cycles, at most %0d passes issued without credit", accepted_ops,
              given_credits, cycle, max_outstanding);
     $display("at most %0d passes without credit when an operation was accepted", max_outstanding_at_issue);

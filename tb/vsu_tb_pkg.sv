@@ -51,9 +51,13 @@ package vsu_tb_pkg;
   // ---------------------------------------------------------------------------
   // Rate table
   // ---------------------------------------------------------------------------
+  function automatic int hops_for_distance(int distance);
+    return (distance + LANES_PER_TILE - 1) / LANES_PER_TILE;
+  endfunction
+
   function automatic int spacing_for_distance(int distance);
     int hops;
-    hops = (distance + LANES_PER_TILE - 1) / LANES_PER_TILE;
+    hops = hops_for_distance(distance);
     return (hops <= 1) ? 1 : hops + 1;
   endfunction
 
@@ -80,6 +84,8 @@ package vsu_tb_pkg;
     int lane_shift;
     int distance;
     int spacing;
+    int slots;
+    bit lead;
     bit paced;
 
     bit [63:0] source[];
@@ -91,6 +97,7 @@ package vsu_tb_pkg;
     bit presented;
     int issue_cycle;
     int accept_cycle[];
+    int out_cycle[];
     int first_out_cycle;
     int latency;
     int pass_lanes[];
@@ -114,12 +121,14 @@ package vsu_tb_pkg;
       int clipped;
       int element_shift;
       int byte_shift;
+      int byte_offset;
       m             = 1 << lmul;
       element_bytes = 1 << sew;
       vlmax         = m * VLEN / (8 << sew);
       illegal       = (vl > vlmax) || (vd % m != 0) || (op >= SEGMENT_UP && (seg == 0 || seg == 7));
       beats         = illegal ? 0 : m * WORDS;
       clipped       = (offset < vlmax) ? offset : vlmax;
+      byte_offset   = 0;
       if (op >= SEGMENT_UP) begin
         word_shift = 0;
         lane_shift = offset % LANES;
@@ -128,12 +137,18 @@ package vsu_tb_pkg;
         element_shift = clipped / LANES;
         lane_shift    = clipped % LANES;
         byte_shift    = element_shift * element_bytes;
+        byte_offset   = byte_shift % 8;
         word_shift    = (offset >= vlmax) ? m * WORDS : byte_shift / 8;
         paced         = word_shift == 0;
       end
       paced    = paced && !illegal;
       distance = (lane_shift <= LANES - lane_shift) ? lane_shift : LANES - lane_shift;
       spacing  = spacing_for_distance(distance);
+
+      // lead lanes present each word one launch ahead of the rest of the beat, at the cost of a slot
+      lead = !illegal && op == SLIDE_UP && hops_for_distance(distance) >= 2 && word_shift < m * WORDS
+             && byte_offset + element_bytes == 8;
+      slots = illegal ? 0 : beats + word_shift + (lead ? 1 : 0);
     endfunction
 
     function void randomize_source();
@@ -207,12 +222,6 @@ package vsu_tb_pkg;
           enable[index][(place + b) % 8] = 1'b1;
         end
       end
-
-      // slide up funnels each word with the one before it, so its current word is an operand
-      if (op == SLIDE_UP)
-        foreach (depends[i])
-          if (depends[i] >= 0 && depends[i] < i / LANES - word_shift)
-            depends[i] = i / LANES - word_shift;
     endfunction
 
     function void reset_progress();
@@ -222,12 +231,15 @@ package vsu_tb_pkg;
       latency         = 0;
       issue_cycle     = 0;
       accept_cycle    = new[beats];
+      out_cycle       = new[beats * LANES];
       pass_lanes      = new[m];
       pass_done_cycle = new[m];
       pass_done_credits = new[m];
       pass_late_reported = new[m];
       foreach (accept_cycle[i])
         accept_cycle[i] = 0;
+      foreach (out_cycle[i])
+        out_cycle[i] = 0;
       for (int p = 0; p < m; p++) begin
         pass_lanes[p]         = 0;
         pass_done_cycle[p]    = 0;
@@ -236,10 +248,15 @@ package vsu_tb_pkg;
       end
     endfunction
 
+    // carry lanes of a slide up are the ones that lead
+    function bit lead_lane(int lane);
+      return lead && lane < lane_shift;
+    endfunction
+
     function string describe();
       string names[4] = '{"slide up", "slide down", "segment up", "segment down"};
       string note;
-      note = illegal ? " illegal" : "";
+      note = illegal ? " illegal" : lead ? " lead" : "";
       return $sformatf("op %0d (%s k=%0d sew=%0d m=%0d seg=%0d vstart=%0d vl=%0d vd=%0d%s)",
                        id, names[op], offset, 8 << sew, m, seg, vstart, vl, vd, note);
     endfunction

@@ -27,6 +27,7 @@ const
 --         1 every word presented on arrival
 -- OP_GAP  0 the gap after a beat also holds off the next operation
 --         1 the next operation starts without waiting for the gap
+-- Lead lanes are not modelled: a lead launch loads a subset of a full beat's slots.
 
 type
   tile_t  : 0..TILES-1;
