@@ -2,20 +2,31 @@
 # scilla_vsu_test.sdc : top port budgets on the pair clocks
 # ----------------------------------------------------------------------------
 
-# Tiles 2g and 2g + 1 run on shift_clk<g>. The top's core and fabric registers run on shift_clk0.
+# Tiles 2g and 2g + 1 run on shift_clk<g>. The top's core and fabric registers run on shift_clk0. The lane
+# ports are budgeted in each mode's own file.
+
+# Tester skew
+# The four pair clocks come from separate tester channels, whose edges may reach the pins up to 20 ps from
+# their stated phases relative to each other. Each path between two pair clocks (the links between pairs,
+# the spine and the ports counted on shift_clk0 into the tiles) takes that skew as uncertainty on top of the
+# clocks' own. The figure stays inside the hold margin of about 30 ps at FF that the links keep between two
+# tiles whose clocks arrive together.
+set tester_skew 20.0
+foreach launch $shift_clocks {
+    foreach capture $shift_clocks {
+        if {$launch eq $capture} continue
+        set_clock_uncertainty -setup [expr {20 + $tester_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+        set_clock_uncertainty -hold  [expr {8 + $tester_skew}]  -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
 
 # ----------------------------------------------------------------------------
-# shift_clk0 to shift_clk3: lanes and scan chains of each pair
+# shift_clk0 to shift_clk3: scan chains of each pair
 # ----------------------------------------------------------------------------
 
 foreach clock $shift_clocks pair {0 1 2 3} {
-    set lane_inputs  [concat [pair_bits lane_in_valid* $pair] [pair_bits lane_in_data* $pair]]
-    set lane_outputs [concat [pair_bits lane_in_ready* $pair] [pair_bits lane_out_valid* $pair] \
-                             [pair_bits lane_out_data* $pair] [pair_bits lane_out_be* $pair]]
-    budget_inputs  $clock $budget_lanes $lane_inputs
-    budget_outputs $clock $budget_lanes $lane_outputs
-    budget_inputs  $clock $budget_scan  [scan_pair_bits scan_in* $pair]
-    budget_outputs $clock $budget_scan  [scan_pair_bits scan_out* $pair]
+    budget_inputs  $clock $budget_scan [scan_pair_bits scan_in* $pair]
+    budget_outputs $clock $budget_scan [scan_pair_bits scan_out* $pair]
 }
 
 # ----------------------------------------------------------------------------
