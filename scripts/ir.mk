@@ -42,7 +42,7 @@ $(IR_BUILD)/sim/files.f: design.json scripts/ir.mk
 	printf '%s\n' $(IR_BENCH_FILES) > $@
 
 # A first run finds the window's start, and a second records the activity from there to its end.
-$(IR_BUILD)/sim/%.saif: $(IR_BUILD)/sim/files.f $(IR_BENCH_FILES) $(IR_SCRIPTS)
+$(IR_BUILD)/sim/%.saif: $(IR_BUILD)/sim/files.f $(IR_BENCH_FILES) scripts/ir.mk tools/ir.mk
 	$(RUN_SIM4) $< --top $(IR_BENCH_TOP) $(IR_WINDOW_$*) > $(IR_BUILD)/sim/$*_window.log 2>&1 \
 	    || { tail -20 $(IR_BUILD)/sim/$*_window.log; exit 1; }
 	grep -q '^WINDOW errors 0$$' $(IR_BUILD)/sim/$*_window.log || { echo "bench errors in the $* window"; exit 1; }
@@ -82,8 +82,10 @@ $(IR_BUILD)/tile/%.log: $(IR_BUILD)/tile/%_activity.tcl $(IR_BUILD)/tile/VDD.vsr
                         $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef $(TILE_SDC_FILES)
 	IR_LEVEL=tile IR_MODE=$* IR_OUT=$(IR_BUILD)/tile IR_CORNER=$(IR_CORNER) IR_SUPPLY=$(IR_SUPPLY) \
 	IR_MACRO_LEFS= IR_DEF=$(TILE_BUILD)/final.def IR_SPEF=$(TILE_BUILD)/final.spef IR_SDC=$(IR_SDC_$*) \
-	IR_ACTIVITY=$< IR_BLOCK_POWER= THREADS=$(THREADS) \
+	IR_ACTIVITY=$< THREADS=$(THREADS) \
 	/usr/bin/time -v env $(RUN_OPEN) scripts/ir_modes.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	$(PYTHON) scripts/ir_modes.py worst --prefix $(IR_BUILD)/tile/$* --supply $(IR_SUPPLY) \
+	    --out $(IR_BUILD)/tile/$*_worst.txt
 	mv $@.new $@
 
 ir-tile: $(IR_MODES:%=$(IR_BUILD)/tile/%.log)
@@ -92,14 +94,23 @@ ir-tile: $(IR_MODES:%=$(IR_BUILD)/tile/%.log)
 # Top
 # ----------------------------------------------------------------------------
 
-# The top's own cells take their activity from the same windows, and each tile draws the tile's power in
-# the mode. Without a routed top database the top's part is reported as not run, and the table fails.
+# The top's own cells take their activity from the same windows. Each tile draws the tile's power in the
+# mode at the vias where the top's straps land on its supply pins, and the connections fail when one is
+# missing. Without a routed top database the top's part is reported as not run, and the table fails.
 IR_TOP_SDC_workload := constraints/scilla_vsu_func.sdc
 IR_TOP_SDC_peak     := constraints/scilla_vsu_func.sdc
 IR_TOP_SDC_shift    := constraints/scilla_vsu_shift.sdc
 IR_TOP_SPEF         ?= $(wildcard $(TOP_BUILD)/final.spef)
+IR_TILE_MASTER      := vsu_tile
 
-$(IR_BUILD)/top/%.log: $(IR_BUILD)/tile/%.log $(IR_SCRIPTS) $(wildcard $(IR_TOP_DEF))
+$(IR_BUILD)/top/connections.csv: $(wildcard $(IR_TOP_DEF)) $(IR_SCRIPTS)
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/ir_modes.py connections --def $(IR_TOP_DEF) --lef $(TILE_LEF) --master $(IR_TILE_MASTER) \
+	    --out $@.new --lef-out $(IR_BUILD)/top/feeds.lef
+	mv $@.new $@
+
+$(IR_BUILD)/top/%.log: $(IR_BUILD)/tile/%.log $(IR_SCRIPTS) $(wildcard $(IR_TOP_DEF)) \
+                       $(if $(wildcard $(IR_TOP_DEF)),$(IR_BUILD)/top/connections.csv)
 	@mkdir -p $(dir $@)
 	rm -f $@ $(IR_BUILD)/top/$*.notrun
 	if [ ! -f $(IR_TOP_DEF) ]; then echo "no final database ($(IR_TOP_DEF))" > $(IR_BUILD)/top/$*.notrun; exit 0; fi; \
@@ -112,11 +123,17 @@ $(IR_BUILD)/top/%.log: $(IR_BUILD)/tile/%.log $(IR_SCRIPTS) $(wildcard $(IR_TOP_
 	fi || exit 1; \
 	$(PYTHON) scripts/ir_modes.py sources --config $(TOP_BUILD)/bumps.toml --volts $(IR_SUPPLY) --size 1.6 \
 	    --out $(IR_BUILD)/top || exit 1; \
-	tile_watts=$$($(PYTHON) scripts/ir_modes.py power --log $< --mode $*) || exit 1; \
+	$(PYTHON) scripts/ir_modes.py feeds --connections $(IR_BUILD)/top/connections.csv --lef $(TILE_LEF) \
+	    --master $(IR_TILE_MASTER) --cells $(IR_BUILD)/tile/$*_cells.csv --log $< --mode $* \
+	    --out $(IR_BUILD)/top/$*_feeds.csv > $(IR_BUILD)/top/$*_feeds.log \
+	    || { tail -5 $(IR_BUILD)/top/$*_feeds.log; exit 1; }; \
 	IR_LEVEL=top IR_MODE=$* IR_OUT=$(IR_BUILD)/top IR_CORNER=$(IR_CORNER) IR_SUPPLY=$(IR_SUPPLY) \
 	IR_MACRO_LEFS=$(TILE_LEF) IR_DEF=$(IR_TOP_DEF) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=$(IR_TOP_SDC_$*) \
-	IR_ACTIVITY=$(IR_BUILD)/top/$*_activity.tcl IR_BLOCK_POWER="vsu_tile $$tile_watts" THREADS=$(THREADS) \
+	IR_ACTIVITY=$(IR_BUILD)/top/$*_activity.tcl IR_TILE_MASTER=$(IR_TILE_MASTER) \
+	IR_FEEDS=$(IR_BUILD)/top/$*_feeds.csv IR_FEED_LEF=$(IR_BUILD)/top/feeds.lef THREADS=$(THREADS) \
 	/usr/bin/time -v env $(RUN_OPEN) scripts/ir_modes.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }; \
+	$(PYTHON) scripts/ir_modes.py worst --prefix $(IR_BUILD)/top/$* --supply $(IR_SUPPLY) \
+	    --out $(IR_BUILD)/top/$*_worst.txt || exit 1; \
 	mv $@.new $@
 
 ir-top: $(IR_MODES:%=$(IR_BUILD)/top/%.log)

@@ -50,16 +50,63 @@ source $::env(IR_ACTIVITY)
 report_activity_annotation
 report_power -digits 4
 
-# Hardened blocks
-# The tiles are read as abstracts without Liberty, so that the analysis gives them no power of its own. Each
-# instance draws the power that the tile's run found in the same mode, spread over its supply pins.
-foreach {master watts} $::env(IR_BLOCK_POWER) {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
-            set_pdnsim_inst_power -inst [$inst getName] -power $watts
+# Cell power of a tile
+# The top draws each tile's current at the tile's grid connections, in proportion to the power of the cells
+# nearest each one, so the tile's run lists every cell that draws power.
+if {$::env(IR_LEVEL) eq "tile"} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set scene [sta::cmd_scene]
+    set cells [open $out/${mode}_cells.csv w]
+    puts $cells "x_um,y_um,watts"
+    foreach inst [get_cells *] {
+        set watts [lindex [sta::instance_power $inst $scene] 3]
+        if {$watts == 0.0} continue
+        set box [[sta::sta_to_db_inst $inst] getBBox]
+        puts $cells [format "%.3f,%.3f,%.6g" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $watts]
+    }
+    close $cells
+}
+
+# ----------------------------------------------------------------------------
+# Tile currents at their grid connections
+# ----------------------------------------------------------------------------
+
+# Each tile is taken out of the network, so that its own M6 straps carry none of the top's current, and a
+# small feed cell on each via where the top lands on the tile's pins draws that via's share of the tile's
+# power. The drop is then the top grid's own, from the bumps to those vias.
+if {$::env(IR_LEVEL) eq "top"} {
+    read_lef $::env(IR_FEED_LEF)
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set tiles 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(IR_TILE_MASTER)} {
+            $inst setPlacementStatus NONE
+            incr tiles
         }
     }
-    puts "block power $master $watts W"
+
+    set feeds [open $::env(IR_FEEDS)]
+    gets $feeds
+    set count 0
+    while {[gets $feeds line] >= 0} {
+        lassign [split $line ,] name net x y watts
+        set master [[ord::get_db] findMaster ir_feed_$net]
+        set half   [expr {[$master getWidth] / 2}]
+        set inst   [odb::dbInst_create $block $master $name]
+        $inst setOrigin [expr {round($x * $dbu) - $half}] [expr {round($y * $dbu) - $half}]
+        $inst setPlacementStatus FIRM
+        [$inst findITerm $net] connect [$block findNet $net]
+        set_pdnsim_inst_power -inst $name -power $watts
+        incr count
+        set total($net) [expr {[info exists total($net)] ? $total($net) + $watts : $watts}]
+    }
+    close $feeds
+    foreach net [lsort [array names total]] {
+        puts "tile feeds: $net [format %.6g $total($net)] W"
+    }
+    puts "tile feeds: $tiles tiles taken out, $count feeds"
 }
 
 # ----------------------------------------------------------------------------
