@@ -36,21 +36,24 @@ tile_input  0.35 [get_ports {lane_in_valid* lane_in_data*}]
 tile_output 0.35 [get_ports {lane_in_ready* lane_out_valid* lane_out_data* lane_out_be*}]
 
 # Ring links
-# Each link bit runs from a link register through the channel into the next tile's link register. The sending
-# tile keeps 40% of the period up to its pin (clock to QN, the inverter behind it and the port buffer take about
-# 220 ps at SS), the channel 10%, and the receiving tile 50% for its pass or inject choice.
+# Each link bit runs from a link register through the channel into the next tile's link register, or along the
+# spine through the top's closure register between tiles 7 and 0. A tx pin is driven by its link register through
+# one inverter (the scan flop has QN only), both placed against the edge at the pin's height, so the sending tile
+# keeps 30% of the period. The receiving tile keeps 50%, because a passing word crosses the whole tile to the far
+# link register, and the hop and wait codes of an arriving word pass the delivery decode and a clock gate enable
+# ahead of the lane's delay line.
 # A link bit never changes sooner than 27.2 ps (4% of the core period) after the mean clock arrival, about the
 # clock to QN of the link register (25 ps at FF) and the inverter behind it (3 ps). The tx pins are held to
-# that floor by their own hold check, which the port buffer meets in most bits, so the receiving tile pads
-# only what its own clock skew asks for. The figure comes from the cells, not from the period, and stands in
-# every mode. The closure registers of the top drive tiles 0 and 7 through their repeaters, later still.
+# that floor by their own hold check, so the receiving tile pads only what its own clock skew asks for. The
+# figure comes from the cells, not from the period, and stands in every mode. The closure registers of the top
+# drive tiles 0 and 7 through their repeaters, later still.
 set link_earliest 27.2
 tile_input  0.50 [get_ports {east_rx_* west_rx_*}] $link_earliest
-tile_output 0.60 [get_ports {east_tx_* west_tx_*}] $link_earliest
+tile_output 0.70 [get_ports {east_tx_* west_tx_*}] $link_earliest
 
 # Spine
-# The spine register sits across the channel, so the split of the links holds. The reset keeps 70% of the
-# period inside because it fans out to every register of the tile.
+# The spine register sits across the channel, so the inputs take the share of the link inputs. The reset keeps
+# 70% of the period inside because it fans out to every register of the tile.
 tile_input  0.50 [get_ports {ctl_valid ctl_desc*}]
 tile_input  0.30 [get_ports rst_n]
 tile_output 0.60 [get_ports {done_pass done_lane_error}]

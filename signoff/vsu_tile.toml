@@ -36,8 +36,8 @@ input_pct  = [0, 35]
 output_pct = [0, 35]
 
 # A link input changes no sooner than 4% of the core period (27.2 ps) after the mean clock arrival: it comes
-# from the next tile's link register (clock to QN 25 ps at FF) through an inverter, a port buffer and the
-# 8 um channel. The tx pins of every tile are held to the same floor in the functional mode.
+# from the next tile's link register (clock to QN 25 ps at FF) through an inverter and the 8 um channel. The
+# tx pins of every tile are held to the same floor in the functional mode.
 [[timing.port]]
 name      = ["east_rx_*", "west_rx_*"]
 input_pct = [4, 50]
@@ -46,14 +46,19 @@ input_pct = [4, 50]
 name      = ["ctl_*"]
 input_pct = [0, 50]
 
-# The floor that the link inputs rely on; the shift clock keeps the general entry below.
+# A tx pin is driven by its link register through one inverter, so 70% of the period lies outside. The floor
+# that the link inputs rely on holds in the functional mode; the shift clock keeps the general entry below.
 [[timing.port]]
 name       = ["east_tx_*", "west_tx_*"]
 modes      = ["func"]
-output_pct = [-4, 60]
+output_pct = [-4, 70]
 
 [[timing.port]]
-name       = ["east_tx_*", "west_tx_*", "done_*"]
+name       = ["east_tx_*", "west_tx_*"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name       = ["done_*"]
 output_pct = [0, 60]
 
 [[timing.port]]

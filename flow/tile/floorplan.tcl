@@ -96,7 +96,23 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # Link pins
-# A west pin takes the height of its east partner, so east_tx faces west_rx of the next tile across the channel.
+# Each lane's link pins take one stretch of the east edge, so that the lane's link registers, their clock gate
+# and the net of the pass choice stay together. Spread over the whole edge, as place_pins left them, each lane's
+# pass choice fanned out over 80 um (run tile-b4). A west pin takes the height of its east partner, so east_tx
+# faces west_rx of the next tile across the channel.
+set link_fields {tx_data 64 tx_be 8 tx_hops 4 tx_wait 3 rx_data 64 rx_be 8 rx_hops 4 rx_wait 3}
+set link_pins {}
+foreach port [get_ports east_*] {
+    regexp {^east_(\w+)\[(\d+)\]$} [get_full_name $port] -> field bit
+    dict lappend link_pins [expr {$bit / [dict get $link_fields $field]}] $port
+}
+set link_height [expr {($die_height - 2 * $pin_corner_keepout) / [llength $link_lane_order]}]
+foreach lane $link_lane_order {
+    set bottom [expr {$pin_corner_keepout + [lsearch $link_lane_order $lane] * $link_height}]
+    set_io_pin_constraint -region right:[format %.3f-%.3f $bottom [expr {$bottom + $link_height}]] \
+        -pin_names [dict get $link_pins $lane]
+}
+
 set west_ports {}
 foreach port [get_ports west_*] { dict set west_ports [get_full_name $port] $port }
 set mirrored {}
@@ -104,7 +120,6 @@ foreach port [get_ports east_*] {
     set name [get_full_name $port]
     lappend mirrored $port [dict get $west_ports [string map {east_tx west_rx east_rx west_tx} $name]]
 }
-set_io_pin_constraint -region right:* -pin_names [get_ports east_*]
 set_io_pin_constraint -mirrored_pins $mirrored
 
 # Spine, reset and scan pins

@@ -13,6 +13,9 @@ set pin_layers_horizontal  {M4 M6}
 # M5 alone holds too few pins at two tracks for the 1,112 lane pins on the south edge, so M3 takes a share.
 set pin_layers_vertical    {M3 M5}
 set pin_corner_keepout     2.0
+# Lanes of the link pin stretches, south to north. The lanes at the tile's ends, whose arriving words cross the
+# whole tile to reach their lane output, take the stretches nearest the lane pins.
+set link_lane_order        {0 7 1 6 2 5 3 4}
 set routing_signal_layers  M2-M6
 
 # Power grid
@@ -36,3 +39,5 @@ set scan_band_height       2.16
 
 # Placement
 set place_density          0.70
+# The link registers and their inverters fill about half of a 6 um strip along each east and west edge.
+set link_strip_width       6.0

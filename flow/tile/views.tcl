@@ -22,6 +22,11 @@ set views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The top applies its own 5% derates to the view, so the tile's are taken off here. Left on, they made the
+# view's setup and hold checks and its minimum period 5% long before the top derated them again.
+unset_timing_derate
+
 source $kit_rc
 if {[file exists $build/$stage.spef]} {
     read_spef $build/$stage.spef
