@@ -19,7 +19,7 @@ models are described in ``doc/models.rst``.
 
 The first eight rows come from the first review, S1 to S6 from the
 second. S7 and S8 come from the top's global-route runs, which changed the
-floorplan, and S9 from its first routed run.
+floorplan, S9 from its first routed run, and S10 from the study of S7.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +163,15 @@ floorplan, and S9 from its first routed run.
        together are 260 to 450 ps short at SS whatever the closure
        register's position.
      - serious
-     - Open. A second closure register stage fits the wire, but it needs
-       the spacing H + 2 for H >= 2 (ring model), and then a slide down by
-       31 to 33 or 160 lanes presents a word 16 cycles after its operand
-       (1 + S + 9), against the limit of 14. Holding 14 needs the
-       single-word lanes of a far slide down sent a beat ahead of the
-       wrapping lanes, one more beat slot each (30 cycles a register at
-       d = 32). Not built.
+     - Open. A second closure register stage fits the wire but is
+       rejected: it needs the spacing H + 2 for H >= 2 (ring model), and
+       the last word of a far slide down, whose bytes come from the last
+       source word that the beat before already needed, then waits a beat
+       spacing and is presented 1 + 6 + 9 = 16 cycles after it. Sending
+       some lanes a beat ahead cannot help there (``doc/plan.rst``, section
+       3.3). The single register stays, and the wire is to be closed in
+       the layout: repeaters every 110 to 165 um on M4 ran at 0.8 to 1 ps
+       a micron, where repeated M6 wire is estimated at about 0.5.
      - Global-route runs top-g2 to top-g5 (``runs/top-closure.rst``); ring
        model runs ``ring_4x2_two_stages`` and ``ring_two_stages_h1``
        (``doc/models.rst``).
@@ -186,8 +188,21 @@ floorplan, and S9 from its first routed run.
        21,600 hold buffers (17.3% of the top's area) and lane inputs 82 ps
        short of hold.
      - serious
-     - Open. The core clock's mux copied beside each tile pair for the
-       spine and closure registers there, so that they share their pair's
-       tree up to its leaves. Not built.
-     - Run top-f1 (``runs/top-back-end.rst``).
+     - The core clock's mux is copied beside each tile pair for the spine
+       and closure registers there, so that they share their pair's clock
+       path up to the pair. In test each copy passes ``shift_clk0``.
+     - Run top-f1 (``runs/top-back-end.rst``) before the change; the
+       top's runs of revision B after it.
+   * - S10
+     - Slide up by 25 to 33 at SEW 64: a carry lane's byte offset is 8, so
+       its word comes wholly from the source word taken a beat earlier,
+       and it is presented 17 cycles after that word, against the limit of
+       14 counted from the words that supply a destination word.
+     - serious
+     - In a slide up with H >= 2 whose carry lanes have the offset 8, the
+       carry lanes run one beat ahead of the others. The operation takes
+       one beat slot more, and the tile gives each launched word a live
+       bit so that a lane can sit out a launch.
+     - ``test=latency`` (latency counted from the supplying words) and
+       ``test=sweep`` (rate with the extra slot).
 

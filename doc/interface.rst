@@ -197,6 +197,14 @@ enables set by vstart and vl. A slide down funnels each source word with the
 next word of its lane's stream, and with zero after the group's last word,
 so it needs no extra slot. A segment shift at 64 lanes has q = 0.
 
+In a slide up with H >= 2 (section 4.3) whose carry lanes have the byte
+offset r + SEW / 8 = 8, each carry lane takes every byte of a destination
+word from the source word before the one that the other lanes need. These
+lead lanes present each destination word one beat slot earlier than the
+other lanes of the same beat, so the operation takes m x W + q + 1 beat
+slots. The first slot returns destination beat 0 on the lead lanes alone, and
+the last returns the last beat on the other lanes alone.
+
 4.3 Rate
 --------
 
@@ -205,7 +213,7 @@ whichever is shorter, over the lane distance d = min(s, N - s). Its largest
 hop count is H = ceil(d / LPT). Beats of one operation are spaced S cycles
 apart, with S = 1 for H <= 1 and S = H + 1 for H >= 2. The gap after a beat
 is set by that beat's S, whatever the next operation. The rate with the lanes
-keeping up is therefore as follows.
+keeping up is therefore as follows, for operations without lead lanes.
 
 ==================  ========  =================  ==========================
 Lane distance d     H         Cycles a beat (S)  Cycles a register (W = 4)
@@ -216,27 +224,24 @@ Lane distance d     H         Cycles a beat (S)  Cycles a register (W = 4)
 25 to 32            4         5                  20
 ==================  ========  =================  ==========================
 
-Every single-element slide and every segment shift by less than 9 runs at one
-word a lane a cycle. Far distances run slower. The rate of four cycles a
-register is not met for d > 8 (section 9).
+An operation with lead lanes (section 4.2) takes one beat slot more, so a
+one-register slide of that kind takes (W + 1) x S cycles, 15 to 25 cycles
+at W = 4. Every single-element slide and every segment shift by less than 9
+runs at one word a lane a cycle. Far distances run slower. The rate of four
+cycles a register is not met for d > 8 (section 9).
 
 4.4 Latency and order
 ---------------------
 
 The latency of a destination word counts from the cycle in which the later
-of the two source words that its funnel combines is taken to the cycle in
-which ``lane_out_valid`` presents it. These are the previous and current
-words of the source lane for a slide up, and the head word and the next word
-for a slide down (section 4.2). It is at most 14 cycles for every word when
-the lanes present each beat as soon as ``lane_in_ready`` allows and no
-earlier operation is still being paced. Every word reaches its lane a fixed
-number of cycles after its beat is launched into the ring, so words never
-overtake each other at a lane, and operations follow each other with no
-wait beyond the spacing of section 4.3.
-
-A carry lane whose byte offset is 8 takes every byte from the earlier of its
-two words. Counted from that word, its latency is one beat spacing longer,
-up to 17 cycles at lane distances of 25 to 32 (section 9).
+of the source words that supply its bytes is taken to the cycle in which
+``lane_out_valid`` presents it. A word that no source word supplies (vacated,
+or zero past the group) has no latency. The latency is at most 14 cycles for
+every word when the lanes present each beat as soon as ``lane_in_ready``
+allows and no earlier operation is still being paced. Every word reaches
+its lane a fixed number of cycles after its beat is launched into the ring,
+so words never overtake each other at a lane, and operations follow each
+other with no wait beyond the spacing of section 4.3.
 
 5 Credits
 =========
@@ -360,6 +365,21 @@ drives the four shift clocks 1.25 ns apart, so that the package's peak shift
 current is spread over four edges. In the capture mode (``test_mode`` = 1,
 ``scan_en`` = 0) the tester pulses the four shift clocks together.
 
+The timing of both modes assumes that the tester places the clock edges at
+the pins as follows.
+
+==========  ==============================  ==========================================
+Mode        Rising edges in the 5 ns cycle  Largest skew between two shift clocks
+==========  ==============================  ==========================================
+shift       0, 1.25, 2.5 and 3.75 ns        20 ps, about the stated 1.25 ns steps
+capture     one edge for all four clocks    20 ps
+==========  ==============================  ==========================================
+
+The lane inputs are not sampled in the shift mode and may take any value
+while the chains shift. In the capture mode the lane ports and ``scan_en``
+are timed against the common capture edge, as the lane ports are against
+``clk`` in the functional mode.
+
 The chains stay inside their level. Each tile has 11 chains, on
 ``scan_in[11t + 10 : 11t]`` for tile t, and the top's own logic has 4
 chains on ``scan_in[91:88]``, so the ports are 92 bits wide. Every chain
@@ -372,8 +392,3 @@ with the scan netlists.
 - The rate of one word a lane a cycle holds for lane distances up to 8. A
   register slid by a distance of 9 to 32 lanes takes 12 to 20 cycles
   (section 4.3).
-- A carry lane whose byte offset is 8 (for example a slide up by 31 at
-  SEW 64) presents its word up to 17 cycles after the only source word
-  that supplies its data, because it waits for the next beat (section 4.4).
-- In capture mode the four shift clocks must reach the chip together. Tester
-  skew between them adds to the hold window of the links between tile pairs.

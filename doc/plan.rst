@@ -119,8 +119,9 @@ price is five delay stages of 72 bits a lane.
 3.3 Latency
 -----------
 
-Latency counts from the cycle in which the later operand word of a
-destination word is taken to the cycle in which the word is presented.
+Latency counts from the cycle in which the later of the source words that
+supply a destination word's bytes is taken to the cycle in which the word
+is presented.
 The longest path holds nine registers: the input buffer, the rotate and
 butterfly registers, four link registers, the closure and the output
 register. Every word is timed to that path, so the latency of a word whose
@@ -128,6 +129,24 @@ beat launches at once is nine cycles. A beat may wait for its launch slot
 while the previous beat's spacing runs out, at most S - 1 = 4 cycles, and
 the input buffer's ready is held so that no taken word waits longer. The
 worst latency is thus 14 cycles, equal to the target.
+
+A carry lane of a slide up whose byte offset r + SEW / 8 is 8 takes its
+whole word from the source word before the one that the other lanes need.
+Launched with its beat, that word would have waited a whole beat spacing
+already and reached 17 cycles at d = 32. In a slide up with H >= 2 such
+lanes therefore run one beat ahead of the others (lead lanes, finding S10).
+The tile launches one beat more, at the start, in which only the lead lanes
+take part, and the lead lanes sit out the last launch. A per-word live bit
+travels with the controls, so that a word that sits out takes no link slot
+and is not delivered. The extra launch costs one beat slot an operation.
+
+A second closure register stage was studied (finding S7) and rejected. It
+adds a cycle to the constant latency and to the spacing of far beats, and
+the last word of a far slide down takes its bytes from the last source word,
+which the beat before already needed, so it would wait a beat spacing of
+six cycles: 1 + 6 + 9 = 16 cycles, over the target. Lead lanes cannot help
+there, because that lane needs the same source word for two destination
+words.
 
 4 Ring and pacing
 =================
@@ -255,7 +274,7 @@ Ports               Input     Output    Basis
 ==================  ========  ========  ==========================================
 ``lane_*``          35%       35%       the top-level budget, no top logic between
 ``*_rx_*``          50%       \-        launched by the neighbour's register
-``*_tx_*``          \-        60%       captured by the neighbour's register
+``*_tx_*``          \-        70%       captured by the neighbour's register
 ``ctl_*``           50%       \-        spine register to tile register
 ``rst_n``           30%       \-        reaches every register of the tile
 ``done_*``          \-        60%       tile register to spine register
@@ -264,11 +283,13 @@ Ports               Input     Output    Basis
 ==================  ========  ========  ==========================================
 
 A link bit leaves its register through an inverter (the scan flop has an
-inverted output only) and the tile's port buffer, about 220 ps at SS with
-the wire to the edge, which the 40% left inside the sending tile covers.
-The channel takes 10% and the receiving tile keeps 50% for its pass or
-inject choice and the delay-line insertion. A passing word crosses the
-whole tile in one cycle, so the register may sit anywhere along its path.
+inverted output only), which drives the pin as the port's buffer. Both are
+placed against the edge at the pin's height, so the 30% left inside the
+sending tile covers them, and the ring closure in the top gains what the
+tile no longer spends. The receiving tile keeps 50%, because a passing word
+crosses the whole tile to the far link register, and the codes of an
+arriving word pass the delivery decode and a clock gate enable ahead of the
+lane's delay line (run tile-b7, ``runs/tile-links.rst``).
 
 7 Clocks, resets and modes
 ==========================
@@ -293,9 +314,15 @@ The uncertainty is 20 ps for setup and 8 ps for hold, with a 5% derate on
 cells and nets, early and late. The skew targets in the functional mode are
 60 ps within a tile and 120 ps across the unit.
 
-One clock mux per tile pair and two for the top sit in the leg, selected by
-``test_mode``. Each tile has the single clock port ``clk``. The clock gates
-are the kit's ICG cell, with its test enable on ``scan_en``.
+Each tile pair has a clock mux, selected by ``test_mode``, and the top has
+two, for the core and the fabric. Beside each pair's mux stands a copy of
+the core mux, which clocks the spine's registers of that pair's group and
+the closure register above it (finding S9). A register of the spine and the
+tiles that it talks to then share their clock path up to the pair, so the
+derates fall only on the trees below the two muxes. In test every copy
+passes ``shift_clk0``, so the top still shifts with the first pair. Each
+tile has the single clock port ``clk``. The clock gates are the kit's ICG
+cell, with its test enable on ``scan_en``.
 
 7.2 Modes
 ---------
