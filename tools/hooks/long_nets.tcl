@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# long_nets.tcl : layer range of the closure nets
+# long_nets.tcl : layer range of the top's long nets
 # ----------------------------------------------------------------------------
 
-set_net_routing -layers $::long_net_layers {*}$::long_nets
+set_net_routing -layers $::long_layers {*}$::long_nets
