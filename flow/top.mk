@@ -17,7 +17,7 @@ TILE_LIB_FAST ?= $(TILE_BUILD)/vsu_tile_FF.lib
 TILE_GDS      ?= $(TILE_BUILD)/final.gds
 
 TOP_SCRIPTS   := flow/top/settings.tcl flow/top/load.tcl flow/common/kit.tcl flow/common/save.tcl \
-                 flow/common/scan_swap.tcl flow/common/supply.tcl flow/top/scan_stitch.tcl
+                 flow/common/scan_swap.tcl flow/common/supply.tcl flow/top/scan_stitch.tcl flow/top/closure_report.tcl
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top groute-top image-top modes-top \
         cts-top route-top final-top
@@ -107,4 +107,5 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb flow/top/image.tcl
 
 # Overflow of the global route over the die
 $(TOP_BUILD)/groute_congestion.png: $(TOP_BUILD)/groute.odb flow/top/congestion.py
-	$(PYTHON) flow/top/congestion.py --def $(TOP_BUILD)/groute.def --report $(TOP_BUILD)/reports/groute_congestion.rpt --out $@
+	$(PYTHON) flow/top/congestion.py --def $(TOP_BUILD)/groute.def --report $(TOP_BUILD)/reports/groute_congestion.rpt \
+	    --lef $(TILE_LEF) --out $@

@@ -23,6 +23,7 @@ class Def:
         self.pins = {}
         self.components = {}
         self.blockages = []
+        self.nets = {}
         self.read(path)
 
     def read(self, path):
@@ -47,6 +48,9 @@ class Def:
                         section = "components"
                     elif text.startswith("BLOCKAGES "):
                         section = "blockages"
+                    elif text.startswith("NETS "):
+                        section = "nets"
+                        net_text = ""
                     continue
                 if text.startswith("END "):
                     if section == "components" and component_text:
@@ -67,6 +71,11 @@ class Def:
                         self.blockages.append(blockage_text)
                         blockage_text = ""
                     blockage_text += " " + text
+                elif section == "nets":
+                    net_text += " " + text
+                    if text.endswith(";"):
+                        self.read_net(net_text)
+                        net_text = ""
 
     def read_row(self, text):
         fields = text.split()
@@ -79,7 +88,7 @@ class Def:
     def read_pin_line(self, text, pin):
         start = re.match(r"- (\S+) \+ NET (\S+)", text)
         if start:
-            pin = {"name": start.group(1), "layer": None, "box": None, "at": None, "use": "SIGNAL"}
+            pin = {"name": start.group(1), "net": start.group(2), "layer": None, "box": None, "at": None, "use": "SIGNAL"}
             self.pins[pin["name"]] = pin
         if pin is None:
             return pin
@@ -108,6 +117,11 @@ class Def:
             "orient": placed.group(4) if placed else None,
             "source": source.group(1) if source else None,
         }
+
+    def read_net(self, text):
+        match = re.match(r"\s*- (\S+)", text)
+        if match:
+            self.nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
 
     def core(self):
         if not self.rows:
@@ -376,6 +390,38 @@ def check_top(report, design, settings, sizes, classes, chains_path):
         if min(positions) < x0 or max(positions) > x0 + width:
             outside.append(lane)
     report.check(not outside, "lane pins under their tile", "every lane within its tile's span" if not outside else f"lanes {outside[:4]} outside")
+
+    connections = {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            connections[(inst, pin)] = net
+
+    reach = 2 * float(settings.get("tile_row_gap", "nan"))
+    unbuffered = []
+    for pin in signal:
+        if not pin["name"].startswith("lane_"):
+            continue
+        cells = [inst for inst, _ in design.nets.get(pin["net"], []) if inst != "PIN"]
+        component = design.components.get(cells[0]) if len(cells) == 1 else None
+        if (component is None or not component["master"].startswith("BUF") or component["at"] is None
+                or abs(component["at"][0] - pin["at"][0]) + abs(component["at"][1] - pin["at"][1]) > reach):
+            unbuffered.append(pin["name"])
+    report.check(not unbuffered, "lane port buffers", f"every lane port meets one buffer within {reach:.1f} um of its pin"
+                 if not unbuffered else f"{len(unbuffered)} without, e.g. {unbuffered[0]}")
+
+    astray = []
+    for pair in range(4):
+        first, second = tiles[2 * pair][0], tiles[2 * pair + 1][0]
+        net = connections.get((first, "clk"))
+        drivers = [inst for inst, _ in design.nets.get(net, []) if inst not in ("PIN", first, second)]
+        component = design.components.get(drivers[0]) if len(drivers) == 1 else None
+        west = xs[2 * pair] + width
+        east = xs[2 * pair + 1]
+        if (connections.get((second, "clk")) != net or component is None or component["at"] is None
+                or not west - 1.0 <= component["at"][0] <= east + 1.0 or component["at"][1] < tile_top):
+            astray.append(str(pair))
+    report.check(not astray, "pair clock muxes", "each pair's mux above the channel between its tiles"
+                 if not astray else f"pairs {', '.join(astray)} not")
 
     limit = int(settings.get("scan_chain_limit", "1000"))
     check_chains(report, chains_path, limit, required=False)

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--lef", required=True, help="the tiles' abstract")
 parser.add_argument("--pixel", type=float, default=1.0, help="microns a pixel")
 args = parser.parse_args()
 
@@ -20,7 +21,7 @@ text = open(args.def_file).read()
 dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) / dbu for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
 blocks = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"- \S+ vsu_tile \+ FIXED \( (\d+) (\d+) \)", text)]
-block_size = (102.816, 102.87)
+block_size = tuple(float(v) for v in re.search(r"MACRO vsu_tile\b.*?SIZE ([\d.]+) BY ([\d.]+)", open(args.lef).read(), re.S).groups())
 
 width = int(die[2] / args.pixel) + 1
 height = int(die[3] / args.pixel) + 1

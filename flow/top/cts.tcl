@@ -22,9 +22,10 @@ set block [ord::get_db_block]
 
 # Clock muxes
 # Every register and tile clock passes a mux that selects the functional clock or the shift clock of its
-# group. The trees are built behind the muxes, which stand together next to the clock pins, so that the
-# same tree serves every mode and each port reaches its muxes on a short net. Built from the ports, the
-# balancing delay went ahead of the muxes and the tile pairs lay 230 ps apart in capture.
+# group. The trees are built behind the muxes, so that the same tree serves every mode. The muxes stand
+# beside their tile pairs and in the leg, at the ends of the clock trunks that placement laid, and are
+# found from the clock ports through the trunk buffers. Built from the ports, the balancing delay went
+# ahead of the muxes and the tile pairs lay 230 ps apart in capture.
 proc clock_muxes {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -102,7 +103,8 @@ proc mux_arrivals {} {
 # Balance across muxes
 # Each tree gets a chain of buffers at its root until its registers, the tiles' counted with their
 # insertion delay, arrive with those of the latest tree. A buffer of the chain adds about 25 ps at the
-# slow corner. The latest tree is the one to the far tiles, whose pins are a die's length from the muxes.
+# slow corner. The latest tree is that of the copy beside pair 3, whose group's first spine stage stands
+# about 520 um west of it, so every other tree waits for it (run top-h8).
 set delay_cell  BUFx4_ASAP7_75t_L
 set delay_step  25.0
 set arrivals    [mux_arrivals]

@@ -8,6 +8,7 @@ set stage final
 set ::clock_tree_built 1
 source flow/common/load_corners.tcl
 source flow/common/report.tcl
+source flow/top/closure_report.tcl
 
 # Tile views by corner
 read_liberty -corner slow $::env(TILE_LIB)
@@ -45,6 +46,7 @@ read_spef -corner fast $build/final.spef
 
 # Timing at both corners
 stage_report final
+closure_report $reports/final_closure.rpt slow
 report_checks -path_delay max -scenes fast -group_path_count 10 -fields {fanout capacitance slew} -digits 1 \
     > $reports/final_setup_fast.rpt
 report_checks -path_delay min -scenes slow -group_path_count 10 -fields {fanout capacitance slew} -digits 1 \

@@ -6,26 +6,34 @@ source flow/top/settings.tcl
 set stage_input placed
 set stage groute
 source flow/top/load.tcl
+source flow/top/closure_report.tcl
 
 set_routing_layers -signal $routing_signal_layers
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Closure nets
-# Every net of the closure repeaters, from the tile pin through the repeaters to the closure register.
-set closure_nets {}
-foreach inst [$block getInsts] {
-    if {![string match closure_repeater* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { dict set closure_nets [[$iterm getNet] getName] 1 }
+# Closure and clock trunk nets
+# Every net of the closure repeaters, from the tile pin through the repeaters to the closure register, and
+# every net of the clock trunks keeps to its layers.
+proc repeater_nets {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { dict set found [[$iterm getNet] getName] 1 }
+        }
     }
+    if {![dict size $found]} { error "groute: no $prefix buffer found" }
+    return [get_nets [dict keys $found]]
 }
-if {![dict size $closure_nets]} { error "groute: no closure repeater found" }
 
-# Upper layers for the closure
-set long_nets [get_nets [dict keys $closure_nets]]
+set long_nets   [repeater_nets closure_repeater]
+set long_layers $long_net_layers
 flow_hook long_nets
-puts [format "groute: %d closure nets on %s" [dict size $closure_nets] $long_net_layers]
+puts [format "groute: %d closure nets on %s" [llength $long_nets] $long_net_layers]
+set long_nets   [repeater_nets clock_trunk]
+set long_layers $clock_trunk_layers
+flow_hook long_nets
 
 # Global route
 set reports $build/reports
@@ -54,6 +62,7 @@ report_worst_slack -max -digits 1 > $reports/groute_summary.rpt
 report_tns -digits 1             >> $reports/groute_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
 report_design_area               >> $reports/groute_summary.rpt
+closure_report $reports/groute_closure.rpt
 flow_hook groute
 
 source flow/common/save.tcl

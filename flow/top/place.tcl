@@ -37,27 +37,38 @@ proc neighbours {iterm} {
     return $found
 }
 
-proc pin_registers {tile pattern} {
+proc link_cells {iterm} {
     global registers
     set found {}
-    foreach iterm [$tile getITerms] {
-        if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach near [neighbours $iterm] {
-            set inst [$near getInst]
-            if {[dict exists $registers [$inst getName]]} { dict set found [$inst getName] $inst; continue }
-            if {[[$inst getMaster] isBlock]} continue
-            foreach side [$inst getITerms] {
-                if {[$side getNet] eq "NULL" || [$side isOutputSignal] == [$near isOutputSignal]} continue
-                foreach far [neighbours $side] {
-                    set register [$far getInst]
-                    if {![dict exists $registers [$register getName]]} continue
-                    dict set found [$register getName] $register
-                    dict set found [$inst getName] $inst
-                }
+    foreach near [neighbours $iterm] {
+        set inst [$near getInst]
+        if {[dict exists $registers [$inst getName]]} { dict set found [$inst getName] $inst; continue }
+        if {[[$inst getMaster] isBlock]} continue
+        foreach side [$inst getITerms] {
+            if {[$side getNet] eq "NULL" || [$side isOutputSignal] == [$near isOutputSignal]} continue
+            foreach far [neighbours $side] {
+                set register [$far getInst]
+                if {![dict exists $registers [$register getName]]} continue
+                dict set found [$register getName] $register
+                dict set found [$inst getName] $inst
             }
         }
     }
     return $found
+}
+
+proc pin_registers {tile pattern} {
+    set found {}
+    foreach iterm [$tile getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set found [dict merge $found [link_cells $iterm]]
+    }
+    return $found
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
 proc inclusive_region {name box members} {
@@ -70,71 +81,87 @@ proc inclusive_region {name box members} {
 }
 
 # Ring closure
-# Each direction has one or two register stages. The first takes one end tile's link outputs and the
-# last drives the other end's inputs: eastbound from the east tile to the west tile, westbound the other
-# way. With one stage both are the same registers.
-set closure_first [dict create east [pin_registers $east_tile east_tx_*] west [pin_registers $west_tile west_tx_*]]
-set closure_last  [dict create east [pin_registers $west_tile west_rx_*] west [pin_registers $east_tile east_rx_*]]
-foreach side {east west} {
-    if {![dict size [dict get $closure_first $side]] || ![dict size [dict get $closure_last $side]]} {
-        error "place: no closure register found on the ring's end links"
-    }
-}
-set shared [dict filter [dict get $closure_first east] script {name inst} { dict exists [dict get $closure_last east] $name }]
-set closure_stages [expr {[dict size $shared] ? 1 : 2}]
-puts "place: $closure_stages closure register stages"
-set closure_east [dict merge [dict get $closure_first east] [dict get $closure_last east]]
-set closure_west [dict merge [dict get $closure_first west] [dict get $closure_last west]]
+# One register stage a direction: the eastbound registers take the east tile's link outputs and drive the
+# west tile's inputs, the westbound ones the other way.
+set closure_east [dict merge [pin_registers $east_tile east_tx_*] [pin_registers $west_tile west_rx_*]]
+set closure_west [dict merge [pin_registers $west_tile west_tx_*] [pin_registers $east_tile east_rx_*]]
+if {![dict size $closure_east] || ![dict size $closure_west]} { error "place: no closure register found on the ring's end links" }
 
-# The last stage of each direction's reset pipeline sits with the registers that it clears.
-set closure_resets {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_ring_closure\.(east|west)_reset_pipe\\?\[(\d+)} [$inst getName] -> side index]} {
-        dict set closure_resets $side $index $inst
-    }
-}
+# Each direction's reset register clears its hop codes and stands with them.
 foreach side {east west} {
-    set last [lindex [lsort -integer [dict keys [dict get $closure_resets $side]]] end]
-    set inst [dict get $closure_resets $side $last]
-    dict set closure_$side [$inst getName] $inst
-    dict set closure_first $side [$inst getName] $inst
+    set resets {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_ring_closure\\.${side}_reset" [string map {\\ {}} [$inst getName]]]} { dict set resets [$inst getName] $inst }
+    }
+    if {![dict size $resets]} { error "place: no $side closure reset register" }
+    set closure_$side [dict merge [set closure_$side] $resets]
 }
 set closure [dict merge $closure_east $closure_west]
 
-# Spine bands, south to north: the closure, tile stages, the second and first group stages
-# The closure lies next to the tiles, because its wires come up from the links on the tiles' edges.
+# Spine bands, south to north: tile stages, the closure, the second and first group stages
+# The tile stages sit on the tiles' north edges, next to their pins. The closure takes the rest of the
+# spine's height, so that each closure register can stand at the height of its own wires and the wires
+# spread over the whole spine. Its registers stand clear of the group stages, which share its top rows.
 set row_west     [expr {[lindex [$west_tile getLocation] 0] / double($dbu)}]
 set row_east     [expr {[[$east_tile getBBox] xMax] / double($dbu)}]
 set spine_south  [expr {[[$east_tile getBBox] yMax] / double($dbu) + $tile_halo}]
+set band_ends    $spine_south
+set band_closure [expr {$band_ends + $spine_end_height}]
 set spine_north  [expr {$spine_south + $spine_height - 2 * $tile_halo}]
-set band_closure $spine_south
-set band_ends    [expr {$band_closure + $closure_band_height}]
-set band_second  [expr {$band_ends + $spine_end_height}]
-set band_first   [expr {$band_second + $spine_group_height}]
+set band_first   [expr {$spine_north - $spine_group_height}]
+set band_second  [expr {$band_first - $spine_group_height}]
 set middle       [expr {($row_west + $row_east) / 2}]
 
 # Closure regions
-# One stage: the eastbound register stands west of the middle, nearer the west tile that it drives, and
-# the westbound one east of it. Two stages: each stands a set reach from the channel at its own end of the
-# row, the first from the sending tile's and the last from the receiving tile's.
-set channel_west [expr {$row_west - $closure_channel_step}]
-set channel_east [expr {$row_east + $closure_channel_step}]
-if {$closure_stages == 1} {
-    set closure_regions [list ring_closure_east $closure_east [expr {$middle - $closure_offset}] \
-                              ring_closure_west $closure_west [expr {$middle + $closure_offset}]]
-} else {
-    set closure_regions [list \
-        ring_closure_east_first [dict get $closure_first east] [expr {$channel_east - $closure_first_reach}] \
-        ring_closure_east_last  [dict get $closure_last east]  [expr {$channel_west + $closure_last_reach}] \
-        ring_closure_west_first [dict get $closure_first west] [expr {$channel_west + $closure_first_reach}] \
-        ring_closure_west_last  [dict get $closure_last west]  [expr {$channel_east - $closure_last_reach}]]
-}
-foreach {name members centre} $closure_regions {
+# The eastbound registers stand west of the middle, nearer the west tile that they drive, and the
+# westbound ones east of it.
+set closure_centres [dict create east [expr {$middle - $closure_offset}] west [expr {$middle + $closure_offset}]]
+foreach side {east west} {
+    set centre [dict get $closure_centres $side]
     set box [list [expr {$centre - $closure_region_width / 2}] $band_closure \
-                  [expr {$centre + $closure_region_width / 2}] $band_ends]
-    inclusive_region $name $box $members
-    puts [format "place: %d closure cells in %.1f x %.1f um at x %.1f um" [dict size $members] \
-        $closure_region_width $closure_band_height [lindex $box 0]]
+                  [expr {$centre + $closure_region_width / 2}] $spine_north]
+    inclusive_region ring_closure_$side $box [set closure_$side]
+    puts [format "place: %d closure cells in %.1f x %.1f um at x %.1f um" [dict size [set closure_$side]] \
+        $closure_region_width [expr {$spine_north - $band_closure}] [lindex $box 0]]
+}
+
+# Closure registers by pin height
+# Each direction's registers fill a narrow column in the middle of its region, bottom up, in the order of
+# the heights of their bits' link pins on the sending tile's edge. Each closure wire then runs along the
+# spine at its register's height and climbs only in the closure channel, where the pins' order keeps the
+# wires from crossing. The registers are held there through global placement, which places the gates
+# beside them.
+set row_orients {}
+foreach row [$block getRows] { dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient] }
+set row_height [expr {round($kit_row_height * $dbu)}]
+set site_step  [[[lindex [$block getRows] 0] getSite] getWidth]
+set held_registers {}
+foreach {side tile pattern} [list east $east_tile east_tx_* west $west_tile west_tx_*] {
+    set ranked {}
+    foreach iterm [$tile getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        dict for {name inst} [link_cells $iterm] {
+            if {[[$inst getMaster] isSequential]} { lappend ranked [list [lindex [centre $iterm] 1] $inst] }
+        }
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set rows     [expr {int(($spine_north - $band_closure) * $dbu / $row_height)}]
+    set per_row  [expr {int(ceil([llength $ranked] / double($rows)))}]
+    set width    [tcl::mathfunc::max {*}[lmap entry $ranked { [[lindex $entry 1] getMaster] getWidth }]]
+    set column_x [expr {round(([dict get $closure_centres $side] * $dbu - $per_row * $width / 2.0) / $site_step) * $site_step}]
+    set first_row [expr {int(ceil($band_closure * $dbu / $row_height))}]
+    set index 0
+    foreach entry $ranked {
+        set inst [lindex $entry 1]
+        set y [expr {($first_row + $index / $per_row) * $row_height}]
+        $inst setOrient [dict get $row_orients $y]
+        $inst setLocation [expr {$column_x + ($index % $per_row) * $width}] $y
+        $inst setPlacementStatus FIRM
+        lappend held_registers $inst
+        incr index
+    }
+    puts [format "place: %d %s closure registers in %d rows from y %.1f um" [llength $ranked] $side \
+        [expr {($index + $per_row - 1) / $per_row}] [expr {$first_row * $row_height / double($dbu)}]]
 }
 
 # Spine ends above each tile
@@ -146,7 +173,7 @@ foreach tile $tiles {
     set east   [expr {[$box xMax] / double($dbu)}]
     set ends   [dict merge [pin_registers $tile ctl_*] [pin_registers $tile rst_n] [pin_registers $tile done_*]]
     set ends   [dict filter $ends script {name inst} { expr {![dict exists $closure $name]} }]
-    inclusive_region spine_[$tile getName] [list $west $band_ends $east $band_second] $ends
+    inclusive_region spine_[$tile getName] [list $west $band_ends $east $band_closure] $ends
     puts [format "place: %d spine end cells above %s" [dict size $ends] [$tile getName]]
 }
 
@@ -155,12 +182,14 @@ foreach tile $tiles {
 # group's far tile, so that every stage drives about a third of the way. Stage s of a completion returns
 # with group stage STAGES - s.
 set spine_stages 0
-set descriptor_width 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_spine\.g_done\\?\[0\\?\]\.done_pipe\\?\[(\d+)} $name -> index]} { set spine_stages [expr {max($spine_stages, $index + 1)}] }
-    if {[regexp {^u_spine\.tile_desc\\?\[0\\?\]} $name]} { incr descriptor_width }
 }
+set descriptor_width [llength [lmap iterm [$west_tile getITerms] {
+    if {![string match ctl_desc* [[$iterm getMTerm] getName]]} continue
+    set iterm
+}]]
 set group_stages [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -175,7 +204,6 @@ foreach inst [$block getInsts] {
     dict set group_stages $group $position $name $inst
 }
 set leg_east [expr {$leg_width}]
-set group_centres {}
 dict for {group positions} $group_stages {
     set far [lindex $tiles [expr {2 * $group + 1}]]
     set far_x [expr {([[$far getBBox] xMin] + [[$far getBBox] xMax]) / 2.0 / $dbu}]
@@ -185,30 +213,37 @@ dict for {group positions} $group_stages {
         set box [list [expr {max($leg_east + 1.0, $centre - $spine_group_width / 2)}] $south \
                       [expr {$centre + $spine_group_width / 2}] [expr {$south + $spine_group_height}]]
         inclusive_region spine_group_${group}_$position $box $members
-        dict set group_centres spine_group_${group}_$position $centre
         puts [format "place: %d cells of group %d stage %d at x %.1f um" [dict size $members] $group $position $centre]
     }
 }
 
-# Closure reset pipelines
-# The earlier stages of each closure reset join the group stage nearest to an even share of the way from
-# the leg to the closure, so that no stage drives more than a third of that distance.
-dict for {side stages} $closure_resets {
-    if {$closure_stages == 1} {
-        set centre [expr {$middle + ($side eq "east" ? -1 : 1) * $closure_offset}]
-    } else {
-        set centre [expr {$side eq "east" ? $channel_east - $closure_first_reach : $channel_west + $closure_first_reach}]
+# Clock muxes beside their tile pair
+# A pair's mux and the core clock's copy for its group stand together above the channel between the pair's
+# tiles, so that the two trees part there. The mux is the cell that drives the tiles' clock pins, and the
+# copy the one that drives the clock pins of the group's tile stages.
+proc clock_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
     }
-    set last [lindex [lsort -integer [dict keys $stages]] end]
-    dict for {index inst} $stages {
-        if {$index == $last} continue
-        set target [expr {$leg_east + ($index + 1) * ($centre - $leg_east) / ($last + 1)}]
-        set nearest ""
-        dict for {name position} $group_centres {
-            if {$nearest eq "" || abs($position - $target) < abs([dict get $group_centres $nearest] - $target)} { set nearest $name }
-        }
-        [$block findGroup $nearest] addInst $inst
-    }
+    error "place: no driver on the clock of [[$iterm getInst] getName]"
+}
+
+set pair_muxes {}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set first  [lindex $tiles [expr {2 * $pair}]]
+    set second [lindex $tiles [expr {2 * $pair + 1}]]
+    set ctl_register [lindex [lmap inst [dict values [pin_registers $first ctl_*]] {
+        if {![[$inst getMaster] isSequential]} continue
+        set inst
+    }] 0]
+    set mux    [clock_driver [$first findITerm clk]]
+    set copy   [clock_driver [$ctl_register findITerm CLK]]
+    if {$mux eq $copy} { error "place: pair $pair shares its mux with the spine" }
+    set west [expr {[[$first getBBox] xMax] / double($dbu)}]
+    set east [expr {[[$second getBBox] xMin] / double($dbu)}]
+    set box  [list $west $band_ends $east [expr {$band_ends + $clock_mux_height}]]
+    inclusive_region clock_pair$pair $box [dict create [$mux getName] $mux [$copy getName] $copy]
+    dict set pair_muxes $pair [list $mux $copy]
 }
 
 # Leg logic
@@ -227,20 +262,19 @@ puts [format "place: %d leg registers" [dict size $leg]]
 
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst $held_registers { $inst setPlacementStatus PLACED }
 
 # Scan chains by location
 source flow/top/scan_stitch.tcl
 
 # Closure repeaters
 # Each closure net runs from an end tile's edge through its channel to the spine and half the row along
-# it. Setup repair buffers such nets in short steps of small buffers, at about 1.1 ps a micron, where
-# evenly spaced large repeaters on the upper layers take about 0.7, which the two halves of the closure
-# need. So the buffers that placement left on these nets are taken out, and repeaters are set at even
-# steps along the path through the channel, on layers whose resistance is about half that of the lower
-# ones. A repeater stands at the tile's pin at either end, because the tile's link outputs slow down
-# steeply with load and its inputs' setup grows with their slew. The receiving half ends in the tile's pass choice, the latest input of the link, so its repeaters
-# are of the fast threshold. Repair would shrink the repeaters of paths that it takes for lost, so they
-# and their nets are kept from it.
+# it. Setup repair buffers such nets in short steps of small buffers, so the buffers that placement left
+# on them are taken out, and large repeaters are set at even steps along the path through the channel. A
+# repeater stands at the tile's pin at either end, because the tile's link outputs slow down steeply with
+# load and its inputs' setup grows with their slew. The receiving half ends in the tile's pass choice, the
+# latest input of the link, so its repeaters are of the fast threshold. Repair would shrink the repeaters
+# of paths that it takes for lost, so they and their nets are kept from it.
 proc buffer_chain {pin} {
     set found {}
     set net [get_nets -of_objects $pin]
@@ -254,11 +288,6 @@ proc buffer_chain {pin} {
         set net [get_nets -of_objects [get_pins [get_full_name $cell]/$next]]
     }
     return $found
-}
-
-proc centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
 proc point_along {points distance} {
@@ -275,11 +304,9 @@ proc point_along {points distance} {
     return [lindex $points end]
 }
 
-# Each edge's nets, lowest pin first, take one column and one track of the spine each, moving out from
-# the tile and up from the row, so that every wire climbs about the same height and the closure wires
-# spread evenly over the spine. Highest pin first would keep them from crossing, but the lowest pin
-# would then climb the whole spine and set the closure's longest path. Each edge turns in the closure
-# channel beside it.
+# Each edge's nets, lowest pin first, take one column of the closure channel each, moving out from the
+# tile, so that the wires climbing in the channel do not cross. Each wire then runs along the spine at the
+# height of the closure register at its other end.
 set closure_pins {}
 foreach {tile pattern side} [list $east_tile east_* 1 $west_tile west_* -1] {
     set edge {}
@@ -288,14 +315,10 @@ foreach {tile pattern side} [list $east_tile east_* 1 $west_tile west_* -1] {
         lappend edge [list $iterm [lindex [centre $iterm] 1]]
     }
     set edge [lsort -real -increasing -index 1 $edge]
-    set count [llength $edge]
-    set track_pitch [expr {($spine_north - $spine_south - 2 * $closure_track_margin) / $count}]
-    set column_pitch [expr {$closure_channel_spread / $count}]
+    set column_pitch [expr {$closure_channel_spread / [llength $edge]}]
     set rank 0
     foreach pair $edge {
-        set track [expr {$spine_south + $closure_track_margin + ($rank + 0.5) * $track_pitch}]
-        set column [expr {$closure_channel_step + $rank * $column_pitch}]
-        lappend closure_pins [list [lindex $pair 0] $side $track $column]
+        lappend closure_pins [list [lindex $pair 0] $side [expr {$closure_channel_step + $rank * $column_pitch}]]
         incr rank
     }
 }
@@ -312,7 +335,7 @@ set removed [llength $placed_buffers]
 
 set closure_runs {}
 foreach entry $closure_pins {
-    lassign $entry iterm side track column
+    lassign $entry iterm side column
     set tile_pin [get_pins [$iterm getName]]
     set net [get_nets -of_objects $tile_pin]
     set others [get_pins -of_objects $net -filter "direction==[expr {[$iterm isOutputSignal] ? "input" : "output"}]"]
@@ -321,49 +344,12 @@ foreach entry $closure_pins {
     lassign [centre $iterm] pin_x pin_y
     lassign [centre [sta::sta_to_db_pin $far]] far_x far_y
     set channel_x [expr {$pin_x + $side * $column}]
-    set path [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $track] [list $far_x $track] \
-                   [list $far_x $far_y]]
+    set path [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $far_y] [list $far_x $far_y]]
     if {[$iterm isOutputSignal]} {
         lappend closure_runs [list $far $path send $stub 0.0]
     } else {
         lappend closure_runs [list $tile_pin [lreverse $path] receive 0.0 $stub]
     }
-}
-
-# Middle runs of a two-stage closure
-# Each first-stage register drives its last-stage register along a track of its own, spread over the
-# spine's height like the edges' tracks, so that the middle wires do not crowd the closure band.
-if {$closure_stages == 2} {
-    set placed_buffers {}
-    set middles {}
-    foreach side {east west} {
-        dict for {name inst} [dict get $closure_first $side] {
-            if {![dict exists $registers $name]} continue
-            set pin [get_pins -of_objects [get_cells $name] -filter "direction==output"]
-            while {1} {
-                set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-                if {[llength $loads] != 1} break
-                set cell [get_cells -of_objects [lindex $loads 0]]
-                if {[dict exists [dict get $closure_last $side] [get_full_name $cell]] && [dict exists $registers [get_full_name $cell]]} {
-                    lappend middles [list $pin [lindex $loads 0]]
-                    break
-                }
-                if {[string match BUF* [get_property $cell ref_name]]} { lappend placed_buffers [get_full_name $cell] }
-                set pin [get_pins -of_objects $cell -filter "direction==output"]
-            }
-        }
-    }
-    if {[llength $placed_buffers]} { remove_buffers {*}$placed_buffers }
-    incr removed [llength $placed_buffers]
-    set count [llength $middles]
-    set track_pitch [expr {($spine_north - $spine_south - 2 * $closure_track_margin) / max($count, 1)}]
-    set rank 0
-    foreach pair [lsort -index 0 $middles] {
-        set track [expr {$spine_south + $closure_track_margin + ($rank + 0.5) * $track_pitch}]
-        lappend closure_runs [list [lindex $pair 1] $track middle 0.0 0.0]
-        incr rank
-    }
-    puts "place: $count closure middle runs"
 }
 
 set repeaters 0
@@ -372,13 +358,6 @@ set kept_cells {}
 foreach run $closure_runs {
     lassign $run load path kind head tail
     set net [get_nets -of_objects $load]
-    if {$kind eq "middle"} {
-        set track $path
-        set driver [get_pins -of_objects $net -filter "direction==output"]
-        lassign [centre [sta::sta_to_db_pin $driver]] from_x from_y
-        lassign [centre [sta::sta_to_db_pin $load]] to_x to_y
-        set path [list [list $from_x $from_y] [list $from_x $track] [list $to_x $track] [list $to_x $to_y]]
-    }
     set length 0.0
     foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
         set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
@@ -402,7 +381,8 @@ foreach run $closure_runs {
         incr repeaters
     }
 }
-set long_nets $kept_nets
+set long_nets   $kept_nets
+set long_layers $long_net_layers
 flow_hook long_nets
 set_dont_touch $kept_nets
 set_dont_touch $kept_cells
@@ -420,23 +400,131 @@ dict for {name inst} $closure {
 }
 puts "place: $swapped closure registers of the fast threshold"
 
-# Port buffers and electrical repair
-estimate_parasitics -placement
-buffer_ports
+# Clock trunks
+# Each clock port feeds its muxes through a buffer at its pin and a trunk of repeaters along the spine. The
+# core and shift clocks enter between tiles 3 and 4 and climb to a hub in the spine. From there a branch
+# runs to a node between pairs 0 and 1 and one between pairs 2 and 3, and each node feeds its two pairs and,
+# in the west, the leg. Every pair thus sits at the same trunk length from the pin, on every clock, and a
+# pair's two muxes share one tap, so that the tiles and the top's registers beside them share the clock up
+# to it. The trunk is kept from the tree builder and the repairs.
+set trunk_y     [expr {$band_ends + $clock_mux_height / 2}]
+set trunk_cells {}
+set trunk_nets  {}
 
-# Lane inputs without port buffers
-# The lane inputs run a few microns from the die edge to the tile pins, and the tile's own input path
-# takes all of the lane budget, so a port buffer would be the whole miss.
-set lane_inputs [get_ports {lane_in_valid* lane_in_data*}]
-set lane_buffers {}
-foreach pin [get_pins -of_objects [get_nets -of_objects $lane_inputs] -filter "direction==input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]]} { lappend lane_buffers [get_full_name $cell] }
+proc trunk_buffer {pins point} {
+    global clock_trunk_cell trunk_cells trunk_nets
+    set cell [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $pins -location $point \
+                  -buffer_name clock_trunk -net_name clock_trunk]
+    lappend trunk_cells $cell
+    lappend trunk_nets [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+    return [get_pins [get_full_name $cell]/A]
 }
-if {[llength $lane_buffers]} { remove_buffers {*}$lane_buffers }
-set_dont_touch [get_nets -of_objects $lane_inputs]
-puts "place: [llength $lane_buffers] lane input buffers taken out"
 
+# Repeaters from a child's input back towards its parent, at most one trunk step apart, vertical first.
+proc trunk_edge {pin from to} {
+    global clock_trunk_step
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set path [list $to [list $to_x $from_y] $from]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {max(0, int(ceil($length / $clock_trunk_step)) - 1)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set pin [trunk_buffer [list $pin] [point_along $path [expr {$length * $index / ($count + 1)}]]]
+    }
+    return $pin
+}
+
+proc centre_of {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu / [llength $insts]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu / [llength $insts]}]
+    }
+    return [list $x $y]
+}
+
+set node_x [dict create \
+    west [expr {([lindex [centre_of [dict get $pair_muxes 0]] 0] + [lindex [centre_of [dict get $pair_muxes 1]] 0]) / 2}] \
+    east [expr {([lindex [centre_of [dict get $pair_muxes 2]] 0] + [lindex [centre_of [dict get $pair_muxes 3]] 0]) / 2}]]
+
+foreach port_name {clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 hclk} {
+    set bterm [$block findBTerm $port_name]
+    set net   [$bterm getNet]
+    set box   [[lindex [$bterm getBPins] 0] getBBox]
+    set port_point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+
+    # Taps: the muxes of each pair, and the rest in the leg
+    set taps [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set tap leg
+        dict for {pair members} $pair_muxes {
+            if {$inst in $members} { set tap $pair }
+        }
+        dict lappend taps $tap [get_pins [$iterm getName]]
+    }
+
+    # Tap buffers beside their muxes, then the branches
+    set branches {west {} east {}}
+    dict for {tap pins} $taps {
+        set point [centre_of [lsort -unique [lmap pin $pins { sta::sta_to_db_inst [get_cells -of_objects $pin] }]]]
+        set side [expr {$tap eq "leg" || $tap < 2 ? "west" : "east"}]
+        set input [trunk_buffer $pins $point]
+        if {$port_name eq "hclk"} {
+            set root [trunk_edge $input $port_point $point]
+            continue
+        }
+        set node [list [dict get $node_x $side] $trunk_y]
+        dict lappend branches $side [trunk_edge $input $node $point]
+    }
+    if {$port_name ne "hclk"} {
+        set hub [list [lindex $port_point 0] $trunk_y]
+        set inputs {}
+        dict for {side pins} $branches {
+            if {![llength $pins]} continue
+            set node [list [dict get $node_x $side] $trunk_y]
+            lappend inputs [trunk_edge [trunk_buffer $pins $node] $hub $node]
+        }
+        set root [trunk_edge [trunk_buffer $inputs $hub] $port_point $hub]
+    }
+    trunk_buffer [list $root] $port_point
+    puts [format "place: %s trunk to %d taps" $port_name [dict size $taps]]
+}
+set long_nets   $trunk_nets
+set long_layers $clock_trunk_layers
+flow_hook long_nets
+set_dont_touch $trunk_nets
+set_dont_touch $trunk_cells
+puts "place: [llength $trunk_cells] clock trunk buffers"
+
+# Port buffers
+# Sign-off asks for a buffer at every port that switches, and the repairs keep them (ports hook). A lane
+# port's buffer stands in the rows between the die's south edge and the tiles, under its pin, so that the
+# tile pin above it sees a wire of a few microns. The clock ports have the first buffers of their trunks.
+flow_hook ports
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer_cell
+
+set lane_buffers 0
+foreach port [get_ports lane_*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set ends  [lmap iterm [[$bterm getNet] getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        $iterm getInst
+    }]
+    if {[llength $ends] != 1} { error "place: [get_full_name $port] has [llength $ends] port buffers" }
+    set buffer [lindex $ends 0]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+    $buffer setLocation $x [expr {round($lane_buffer_row * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr lane_buffers
+}
+puts "place: $lane_buffers lane port buffers under their pins"
+
+# Electrical repair
 repair_design
 detailed_placement
 

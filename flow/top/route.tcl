@@ -8,6 +8,7 @@ set stage route
 set ::clock_tree_built 1
 source flow/common/load_corners.tcl
 source flow/common/report.tcl
+source flow/top/closure_report.tcl
 
 # Tile views by corner
 read_liberty -corner slow $::env(TILE_LIB)
@@ -21,16 +22,24 @@ set_routing_layers -signal $routing_signal_layers -clock M4-M7
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Closure nets on the upper layers, as at the global-route stage
-set closure_nets {}
-foreach inst [$block getInsts] {
-    if {![string match closure_repeater* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { dict set closure_nets [[$iterm getNet] getName] 1 }
+# Closure and clock trunk nets on their layers, as at the global-route stage
+proc repeater_nets {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { dict set found [[$iterm getNet] getName] 1 }
+        }
     }
+    if {![dict size $found]} { error "route: no $prefix buffer found" }
+    return [get_nets [dict keys $found]]
 }
-if {![dict size $closure_nets]} { error "route: no closure repeater found" }
-set long_nets [get_nets [dict keys $closure_nets]]
+
+set long_nets   [repeater_nets closure_repeater]
+set long_layers $long_net_layers
+flow_hook long_nets
+set long_nets   [repeater_nets clock_trunk]
+set long_layers $clock_trunk_layers
 flow_hook long_nets
 
 # Global route
@@ -58,6 +67,7 @@ check_placement
 
 estimate_parasitics -global_routing
 stage_report route_global
+closure_report $reports/route_global_closure.rpt slow
 set stage route_global
 source flow/common/save.tcl
 
@@ -90,4 +100,5 @@ puts "route: $violations router violations"
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 extract_parasitics -for_timing
 stage_report route
+closure_report $reports/route_closure.rpt slow
 flow_hook route

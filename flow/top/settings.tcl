@@ -17,9 +17,12 @@ set tile_channel         8.0
 # spine and the edge in a channel of their own at each end, with about 2,000 vertical tracks on M3, M5 and
 # M7. Turned over the leg instead, they met the leg's logic at its edge and fell to M2 and M3 (run top-g1).
 set closure_channel      35.0
-# The spine is 72 um high where the plan estimated 45. At 45 um the 1,264 closure wires and the
-# descriptor buses left the global route 2,300 tracks short, and the closure detoured onto M2.
-set spine_height         72.0
+# The spine is 120 um high where the plan estimated 45. The 1,264 closure wires run side by side the whole
+# length of the row and switch in the same part of the cycle, so each one's delay depends on how densely
+# its neighbours are packed. At 72 um they filled the M4 and M6 tracks and fell to M2. With the closure
+# spread over the spine, the sums of the two halves' slack at global route came to -97 to -204 ps at
+# 100 um and to -108 to -175 ps at 120 um (runs top-h5 and top-h6).
+set spine_height         120.0
 set notch_least_height   20.0
 set notch_clearance      0.1
 set tile_row_gap         8.64
@@ -63,29 +66,44 @@ set scan_fabric_clock      hclk
 set scan_lockup_cell       DFFLQx4_ASAP7_75t_R
 set scan_sync_stages       {stage_first stage_second}
 
-# Placement regions: closure near the middle of the spine, spine stages, leg logic
-# A single closure register stands 90 um off the middle towards the tile that it drives, where the send
-# and receive halves came out equally short at global route (run top-g5). Of two stages, the first stands
-# 300 um from the sending tile's channel and the last 220 um from the receiving tile's, since the tile's
-# receive setup is the longest of the ends. The spine holds bands, south to north: the closure, the tile
-# stages above each tile and the two group stages.
-set closure_region_width   60.0
-set closure_offset         90.0
-set closure_first_reach    300.0
-set closure_last_reach     220.0
-set closure_band_height    14.0
+# Placement regions: spine stages, the closure near the middle of the spine, leg logic
+# The spine holds bands, south to north: the tile stages above each tile, the closure and the two group
+# stages. Each direction's closure registers stand in a column that spans the closure band, a few to a
+# row, so that every closure wire runs at the height of its register. The column stands 70 um off the
+# middle towards the tile that the registers drive, where the send and receive halves came out equally
+# short at global route (run top-h6).
+set closure_region_width   20.0
+set closure_offset         70.0
 set spine_end_height       12.0
 set spine_group_height     7.0
 set spine_group_width      24.0
 set leg_register_patterns  {u_pass_seq.* u_hazard.* u_ahb_regs.* u_sync_reset.* u_spine.core_reset_pipe*}
 
 # Closure repeaters: large buffers at even steps, on the upper layers
+# Steps of 60 um gave the closure 0.75 to 0.9 ps a micron at global route, against 1.0 to 1.1 at 100 um
+# (runs top-h1 and top-h3). Steps of 50 um with closure channels of 50 um lengthened the turns more than
+# they gained and brought the SLVT share to 40% (run top-h7). Only the receiving halves, which end in the
+# tile's pass choice, take the fast threshold. The router's global stage lays the closure alike for the
+# layer ranges M4 to M7, M5 to M7 and M6 to M7 (runs top-h2 and top-h4), so the range only names the layers
+# that the closure uses.
 set long_net_layers        M4-M7
-set closure_repeater_cells {send BUFx12f_ASAP7_75t_L middle BUFx12f_ASAP7_75t_L receive BUFx12f_ASAP7_75t_SL}
-set closure_repeater_step  100.0
+set closure_repeater_cells {send BUFx12f_ASAP7_75t_L receive BUFx12f_ASAP7_75t_SL}
+set closure_repeater_step  60.0
 set closure_channel_step   4.0
 set closure_channel_spread 28.0
-set closure_track_margin   2.0
+
+# Clock muxes and trunks
+# Each trunk repeater drives at most one step of wire.
+set clock_mux_height     4.0
+set clock_trunk_cell     BUFx12f_ASAP7_75t_L
+set clock_trunk_step     100.0
+set clock_trunk_layers   M5-M7
+
+# Port buffers
+# The low threshold keeps nine thousand lane buffers out of the SLVT share. The lane ports' buffers are set
+# down this high (um) above the die's south edge and legalized from there.
+set port_buffer_cell     BUFx3_ASAP7_75t_L
+set lane_buffer_row      0.5
 
 # Placement
 set place_density        0.60

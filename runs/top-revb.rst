@@ -1,0 +1,180 @@
+.. ==========================================================================
+.. top-revb.rst : top of revision B, clock copies and ring closure
+.. ==========================================================================
+
+=====================================
+Top of revision B
+=====================================
+
+1 Design changes in the flow
+============================
+
+Revision B clocks the spine's registers of each tile group, and the closure
+register that the source gives that group, from a copy of the core clock
+mux beside the group's tile pair (finding S9). Placement puts each pair's
+mux and its copy in a region above the channel between the pair's tiles,
+and lays a trunk of repeaters from each clock port to the muxes. The core
+and shift clocks enter between tiles 3 and 4, climb to a hub in the spine
+and branch to a node between pairs 0 and 1 and one between pairs 2 and 3,
+so that every pair sits at the same trunk length and a pair's two muxes
+share one tap. The closure's reset is a single register a direction, placed
+with its hop codes. Every switching port has a buffer at its pin: the lane
+ports' buffers stand in the rows under the tiles, and the clock ports' are
+the first buffers of their trunks. The floorplan check now also requires a
+buffer within 17.3 um of every lane pin and each pair's mux above its
+channel. Both checks fail on the layout of run top-f1.
+
+Synthesis joined the core mux, pair 0's mux and the four copies into one
+cell with the first revision-B sources. Placement made that cell again for
+each of them in runs top-h1 to top-h4, until the sources kept each clock
+net's mux, from run top-h5 on.
+
+2 Ring closure
+==============
+
+2.1 Why the wire was slow
+-------------------------
+
+The closure's worst send half of run top-f1 at global route was read stage
+by stage, with each net's global-route guide. Its repeaters stood about
+100 um apart, and each stage took 70 to 120 ps. Of the closure's horizontal
+wire, 49% lay on M4, 43% on M6 and 8% on M2, against a layer range of M4 to
+M7. Three causes were found.
+
+* The layout tools price crosstalk. The 1,264 closure wires run side by
+  side at the least spacing and switch in the same part of the cycle, and
+  the tools count each neighbour's coupling twice on a late edge. The same
+  routes read 200 ps better with coupling counted once, which is how the
+  sign-off command reads an extracted layout. On the routed top-f1 the
+  sign-off timing gave -157 ps for the worst receive half where the flow's
+  own final timing gave -454 ps.
+* Each wire climbed to its own track of the spine and came down again to
+  its register, which stood in a band at the bottom of the spine, so the
+  halves were 1.2 to 1.7 times as long as the distance that they span.
+* The tracks were crowded. At 72 um the spine's M4 and M6 tracks could not
+  hold the closure and the descriptor buses, and long stretches fell to M2.
+
+The layer range given to the closure nets changes nothing in global
+routing: M4 to M7, M5 to M7 and M6 to M7 gave the same guides to the
+micron. A rule of double spacing on M4 and M6 (run top-h2) sent 56% of the
+closure onto M2, whose spacing it did not widen. The same rule on every
+layer from M2 up, tried on the same placement, kept the closure off M2 but
+made it zig-zag with twice the vertical wire, and its sums came to -606 to
+-936 ps. Neither the range nor the rule decides anything, and no rule is
+used.
+
+2.2 Runs at global route
+------------------------
+
+Each run below was judged at global route at SS with the flow's own timing,
+each with the change that it made to the one before. The sum of a
+direction's two halves does not depend on where its register stands; the
+range over the eight fields of both directions is given.
+
+=========  ==============================================  ========  ========  ========  ===================
+Run        Change                                          WNS (ps)  TNS (ns)  Overflow  Half sums (ps)
+=========  ==============================================  ========  ========  ========  ===================
+top-h1     revision B, clock copies and trunks, lane port  -222.0    -143.9    16        -251 to -349
+           buffers, spine 72 um, repeaters every 100 um
+top-h2     spine 100 um, double spacing on the closure,    -417.2    -514.2    8         -618 to -687
+           repeaters every 80 um
+top-h3     no spacing rule, repeaters every 60 um          -139.8    -99.3     7         -179 to -263
+top-h4     closure registers in a column by pin height,    -141.7    -99.5     6         -162 to -228
+           each wire at its register's height
+top-h5     closure band over the spine's whole height      -117.2    -57.6     7         -97 to -204
+top-h6     spine 120 um, registers 70 um off the middle    -103.8    -48.3     5         -109 to -175
+top-h7     closure channels 50 um, repeaters every 50 um   -94.5     -89.3     9         -132 to -184
+=========  ==============================================  ========  ========  ========  ===================
+
+Run top-h4 brought the send halves' length to 1.01 to 1.12 times their
+distance, but packed the wires into 64 um and put 11% of them on M2 again.
+Spreading them over the spine (top-h5) and a taller spine (top-h6) took the
+closure to 0.75 to 0.9 ps a micron. Run top-h7 was worse in TNS and brought
+the SLVT share to 40%, so top-h6's settings stand. Its halves are listed
+below.
+
+::
+
+   top-h6, groute_closure.rpt (ps)
+   direction  field          send    receive        sum
+   east       data          -78.4      -96.2     -174.6
+   east       be            -64.0      -60.2     -124.2
+   east       hops          -74.6      -84.5     -159.1
+   east       wait          -50.8      -73.1     -123.9
+   west       data         -103.8      -69.7     -173.5
+   west       be            -59.1      -59.2     -118.3
+   west       hops          -77.3      -91.7     -169.0
+   west       wait          -43.7      -64.8     -108.5
+
+With crosstalk counted once, the same placement gave sums of +70 to +133 ps
+before repair. Repeaters of the fast threshold on the send halves gained
+another 45 to 70 ps on each sum, but would take the SLVT share well over
+35%.
+
+3 Routed top
+============
+
+Run top-h8 took top-h6 through the clock trees, detailed routing, fill and
+the final views, and run top-h10 repeated it on the final scripts with the
+same figures. Run top-h9 moved the delay that evens out the pairs'
+trees from the muxes' outputs to their trunk taps, so that it is common to
+the two trees of a pair. It added 1,300 hold buffers and lost 19 ps of setup,
+and was taken back. The figures are the flow's own, on extracted wires, with
+5% derates.
+
+=====================  ===========================  ===========================
+Figure                 top-f1 (revision A)          top-h8 and top-h10
+=====================  ===========================  ===========================
+Setup WNS / TNS, SS    -454.2 ps / -1,381 ns        -287.3 ps / -1,153 ns
+Setup WNS / TNS, FF    -82.4 ps / -7.0 ns           -8.4 ps / -0.009 ns
+Hold WNS / TNS, SS     -82.4 ps / -61.6 ns          -5.9 ps / -0.008 ns
+Hold WNS / TNS, FF     -57.7 ps / -70.4 ns          -15.6 ps / -0.71 ns
+Closure half sums, SS  \-                           -372 to -445 ps
+Router violations      0                            0
+Tile clock pins, SS    391 to 466 ps                614 to 636 ps
+Top registers, SS      649 to 717 ps                816 to 857 ps
+Standard cells         66,608                       81,558
+Hold-buffer area       17.3%                        16.5% (24,282 buffers)
+SLVT share             35.3%                        20.5%
+Die                    1,019.1 x 203.9 um           1,019.6 x 252.5 um
+=====================  ===========================  ===========================
+
+The closure loses about 270 ps of its half sums between global route and
+the routed top, to the derates on its clock paths. Its halves run between
+tile 7 (pair 3), the closure registers (copies 1 and 2) and tile 0
+(pair 0), whose clock paths are common only up to the hub. The tree behind
+pair 3's copy is 517 ps deep, because its group's first spine stage stands
+about 520 um west of it, and every other tree is padded to match it, so the
+registers sit 816 to 857 ps from the clock pin and the trunk, 370 ps of it,
+is the only shared part.
+
+The worst setup end is now the issue input (-287.3 ps), which meets its
+register through six hold buffers. The lane inputs miss setup by up to
+220.7 ps at SS and meet hold (+17.5 ps at SS, +6.2 ps at FF), each behind its
+port buffer and up to three hold buffers; the lane outputs miss setup by
+132.1 ps. Their budgets count from a register at the mean arrival, 845 ps
+late at SS, while the tiles are captured early, and no clock path is common
+to both.
+
+The hold buffers lie on the lane inputs (7,724), on the links between tile
+pairs (7,200 on the data bits of the three links that join two pairs,
+against 150 on a link inside a pair), in the spine (1,803) and on the issue
+and register inputs. Inside a pair the copies serve as intended.
+
+4 Next
+======
+
+The trees must become shallow before hold and the closure close. Group 3's
+first spine stage would have to stand within about 250 um of pair 3's copy,
+or that copy would need a repeated branch of its own to its far stages, and
+the trunk, at 0.8 ps a micron, wants larger repeaters. The port budgets would
+gain from a reference register behind each pair's own copy (a change of the
+constraints). Whether the layout tools should count crosstalk once on the
+top, as sign-off does, is to be decided from a sign-off timing run.
+
+5 Not run
+=========
+
+The sign-off command, the flat timing across the tiles, the shift and
+capture modes, the equivalence proof, the scan shift simulation and the IR
+script were not run on these layouts. The DRC of the merged GDS was not run.
