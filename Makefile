@@ -109,6 +109,7 @@ ci-checks: ci-flow
 	$(PYTHON) scripts/check_slack.py --stage final scilla_vsu=$(TOP_BUILD)/reports/final_summary.rpt
 	$(call ROUTER_DRC,$(TOP_BUILD),scilla_vsu)
 	$(PYTHON) scripts/check_scan.py tile=$(TILE_BUILD)/scan_chains.txt=8 top=$(TOP_BUILD)/scan_chains.txt=1
+	cmp $(TOP_BUILD)/bumps.toml signoff/scilla_vsu_bumps.toml || { echo "signoff/scilla_vsu_bumps.toml differs from the grid's bump feeds"; exit 1; }
 	$(PYTHON) scripts/check_cells.py --def $(TILE_BUILD)/final.def --name vsu_tile
 	$(PYTHON) scripts/check_cells.py --def $(TOP_BUILD)/final.def --name scilla_vsu
 	$(MAKE) scan-shift-tile scan-shift-fault

@@ -138,9 +138,9 @@ capture    SS      +166.1  -1,105.3
 Sign-off's slack check then failed 14 of its 54 items: setup at SS on the
 issue inputs (-351.5 ps, behind the hold buffers of finding S9) and on the
 ring closure, the lane outputs' budget (-94.6 ps), hold in every mode as in
-the table, and the tile view's minimum period of 658 ps, which fails 680 ps
-by 18 ps because the top's 5% derate is applied again to a figure that
-already holds the tile's own. Its electrical check failed only on port
+the table, and the tile view's minimum period, which fails 680 ps by 18 ps.
+The view itself states 698.4 ps, because it was written with the tile's
+derates on (``runs/tile-links.rst``, section 3). Its electrical check failed only on port
 buffers: 4,162 of the top's ports meet logic with no buffer, the lane
 inputs, whose tile path takes the whole lane budget, and the clock ports,
 which meet the clock muxes. The parasitics and corners checks passed.
@@ -153,3 +153,39 @@ was stopped, and the drc, routing, ir, clocks, sdc, constrained, exceptions
 and levels checks did not report. The tile's run with ``--record`` was
 stopped too, so ``runs/signoff.csv`` has no row yet. A full top run needs
 the machine to itself, and its DRC takes most of it.
+
+5 Top, third run
+================
+
+The third full run on the top of run top-f1 (run top-s3, commit dd6cf87,
+signoff 1.6d, 8 cores) had the machine to itself for its DRC deck. It was
+stopped after 3 hours 10 minutes, in the constraint audit of the capture
+mode at SS, which had run for an hour, so that the machine could take the
+next revision's runs. By then it had given the lines below.
+
+::
+
+   PASS  size, design, structure, bench, coverage, equiv, rtl, gatesim
+   PASS  mutants      2 of 2 items passed, 841 s
+   PASS  grid         7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 429 of the die's 2142 windows; --seed draws others
+           note: 256437 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  crossings    9 of 9 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      14 of 14 items passed
+   OPEN  electrical   18 of 19 items passed (port_buffers, as in section 4)
+   OPEN  slack        40 of 54 items passed (as in section 4)
+
+The routing, ir, clocks, sdc, constrained, exceptions and levels checks did
+not report. The ir check had solved VDD when the run was stopped, at 18.6%
+of drop. The configuration named no feed points, so the command fed the
+top's grid only at the net's pins, which the flow leaves at the die's
+south edge under each M9 strap, and not at the bumps of the 50 um array. The
+sign-off configuration now includes the bump feeds that the grid stage
+writes (``signoff/scilla_vsu_bumps.toml``, checked against a fresh copy by
+``make ci``).

@@ -2,7 +2,9 @@
 # scilla_vsu.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/scilla_vsu.limits.toml"
+# The bump feeds of the top's grid are written by the grid stage (flow/top/pdn.tcl), and make ci checks that
+# the committed copy equals a fresh one.
+include  = ["signoff/scilla_vsu.limits.toml", "signoff/scilla_vsu_bumps.toml"]
 design   = "design.json"
 patience = 3
 
