@@ -95,7 +95,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [[allow]]
 what   = "unread_input"
-names  = ["ctl_desc[102]", "ctl_desc[103]"]
+names  = ["ctl_desc[103]", "ctl_desc[104]"]
 reason = "the element size picks the segment edge of odd slots, which at 64 lanes never differs from the even slot's, so synthesis drops it; it is read at 4 lanes per tile"
 
 # ----------------------------------------------------------------------------
