@@ -389,12 +389,12 @@ Tile                       103 x 103   cell area at 62% utilization
 Channel between tiles      8 um        straight link wires, hold buffers
 Closure channels           35 um       1,264 link wires turning north, at
                                        each end of the row
-Spine                      72 um       1,300 wires along the row
+Spine                      120 um      1,300 wires along the row, spread
 Leg                        60 um       the top's logic at about 50%
 =========================  ==========  ======================================
 
-The synthesized tile (36,218 cells, 6,781 um2 placed) at 62% starting
-utilization gives a tile of 102.8 x 102.9 um, against the first estimate of
+The synthesized tile of revision B (36,763 cells) at 62% starting
+utilization gives a tile of 103.3 x 103.4 um, against the first estimate of
 80 x 80 um. The outline follows from it, west to east and south to north,
 with every edge snapped to the site and track grids.
 
@@ -403,19 +403,20 @@ Part                           Size (um)    Basis
 =============================  ===========  ==================================
 Leg                            60.0         the top's logic at about 50%
 West closure channel           35.0         closure wires turning to tile 0
-Tiles and channels             889.1        8 x 102.8 and 7 x 9.5
+Tiles and channels             889.6        8 x 103.3 and 7 x 9.0
 East closure channel           35.0         closure wires turning to tile 7
-Die width                      1,019.1
-Pin gap under the tiles        8.6          lane pins on the south edge
-Tile                           102.9
-Spine                          72.1
+Die width                      1,019.6
+Pin gap under the tiles        8.6          lane pins and their port buffers
+Tile                           103.4
+Spine                          120.2        closure spread over its height
 Leg above the spine            20.3         issue and credit pins on the notch
-Die height                     203.9
+Die height                     252.5
 =============================  ===========  ==================================
 
-The die's bounding rectangle is therefore 1,019.1 x 203.9 um, or
-207,750 um2, and the L outline, less the notch of 959.1 x 20.3 um, is
-188,330 um2.
+The die's bounding rectangle is therefore 1,019.6 x 252.5 um, or
+257,405 um2, and the L outline, less the notch of 959.6 x 20.3 um, is
+237,974 um2. With the spine of 72 um of the first routed runs it was
+207,750 and 188,330 um2.
 
 Each closure channel carries the 1,264 link wires of the closure between
 the spine and its end tile on the vertical layers M3, M5 and M7. Their pitches of 36,
@@ -426,13 +427,19 @@ along the row on M2, M4 and M6 (36, 48 and 64 nm). The first estimate of
 1,867 tracks (run top-g0), because the lower layers lose most of their
 tracks to the spine's own cells and pins. At 72 um, with the closure wires
 spread over the whole spine, the overflow falls to 186 tracks (run top-g1),
-and to 17 with the second closure channel (run top-g2).
+and to 17 with the second closure channel (run top-g2). The spine is now
+120 um high. The closure wires run side by side the whole length of the row
+and switch together, so each one's delay depends on how densely its
+neighbours are packed: at 72 um they filled the M4 and M6 tracks and fell
+to M2, and the halves' sums improved from -251 to -349 ps to -109 to
+-175 ps at 120 um (runs top-h1 and top-h6).
 
 The closure register was meant to sit near the middle of the row, so that
 each half would be about 350 um and fit a cycle. With the wider tiles each
-direction crosses about 1,150 um in two cycles, and the closure misses
-680 ps at global route by about 250 ps whatever the register's position
-(``runs/top-closure.rst``, finding S7). The closure turned over the leg at
+direction crosses about 1,150 um in two cycles. Its registers now stand in
+a column by their pins' height 70 um off the middle, each wire runs at its
+register's height, and repeaters stand every 60 um (``runs/top-revb.rst``,
+finding S7). The closure turned over the leg at
 its west end until it had a channel of its own there (finding S8).
 
 8.3 Pins

@@ -37,8 +37,25 @@ top-g4     6e009f1+    scilla_vsu  global rt.  -277.6    -156,196     +23.6     
 top-g5     6e009f1     scilla_vsu  global rt.  -257.1    -199,009     +24.7     17        \-           7,832 own
 top-f0     74a6247+    scilla_vsu  final       -563.6    -1,943,000   -99.4     \-        130          \-
 top-f1     84ac536     scilla_vsu  final       -454.2    -1,380,601   -82.4     \-        0            9,903 own
+top-s3     dd6cf87     scilla_vsu  sign-off    -351.5    \-           -50.8     \-        0            \-
+tile-b1    7dd9c2b     vsu_tile    global rt.  -72.4     \-           \-        \-        \-           \-
+tile-b4    7dd9c2b+    vsu_tile    global rt.  -136.9    \-           \-        \-        \-           \-
+tile-b5    7dd9c2b+    vsu_tile    global rt.  -112.9    \-           \-        \-        \-           \-
+tile-b6    7dd9c2b+    vsu_tile    global rt.  -77.0     \-           \-        \-        \-           \-
+tile-b7    bf16ea4     vsu_tile    final       -33.5     -17,900      +0.2      \-        0            7,564
+top-h1     7dd9c2b+    scilla_vsu  global rt.  -222.0    -143,900     \-        16        \-           \-
+top-h2     7dd9c2b+    scilla_vsu  global rt.  -417.2    -514,200     \-        8         \-           \-
+top-h3     7dd9c2b+    scilla_vsu  global rt.  -139.8    -99,300      \-        7         \-           \-
+top-h4     7dd9c2b+    scilla_vsu  global rt.  -141.7    -99,500      \-        6         \-           \-
+top-h5     7dd9c2b+    scilla_vsu  global rt.  -117.2    -57,600      \-        7         \-           \-
+top-h6     1c4edb8     scilla_vsu  global rt.  -103.8    -48,300      +27.7     5         \-           \-
+top-h7     7dd9c2b+    scilla_vsu  global rt.  -94.5     -89,300      \-        9         \-           \-
+top-h10    1c4edb8     scilla_vsu  final       -287.3    -1,153,258   -15.6     \-        0            12,616 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
-``tile-route.rst``, ``tile-hold.rst``, ``top-p1.rst``, ``top-closure.rst`` and ``top-back-end.rst``. The testbench's mutant and coverage
-runs are recorded in ``bench-mutants.rst``.
+``tile-route.rst``, ``tile-hold.rst``, ``tile-links.rst``, ``top-p1.rst``,
+``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst`` and
+``signoff.rst``. A commit with a plus sign means that commit's sources with
+the settings of the run's record, which the next commit changed. The
+testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.

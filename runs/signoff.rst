@@ -189,3 +189,27 @@ south edge under each M9 strap, and not at the bumps of the 50 um array. The
 sign-off configuration now includes the bump feeds that the grid stage
 writes (``signoff/scilla_vsu_bumps.toml``, checked against a fresh copy by
 ``make ci``).
+
+6 Revision B
+============
+
+The tile of run tile-b7 and the top of run top-h10 are revision B's
+layouts. The project's own checks ran on their final netlists.
+
+================================  ==========================================
+Check                             Result
+================================  ==========================================
+Flat timing, func, SS             setup -204.8 ps (12,965 ends), hold +14.2 ps
+Flat timing, func, FF             setup +46.4 ps, hold +0.46 ps
+Skew within each tile             14.4 ps at SS, limit 60 ps
+Skew across the unit              50.9 ps, limit 120 ps
+Scan chains                       92 chains, 951 to 954 flops, 0.3% apart
+Scan shift, unit                  92 of 92 chains pass
+================================  ==========================================
+
+Flat timing took 12 minutes and 7 GB a corner. The shift and capture modes
+were not run flat. The unit's skew fell from 121.5 to 50.9 ps because every
+tree now branches from the same trunk and the pairs' muxes stand beside
+their tiles. The flat setup misses lie on the ring closure and on the paths
+from the top into the tiles, whose top side now runs 816 to 857 ps behind
+the clock pin at SS.
