@@ -213,3 +213,58 @@ tree now branches from the same trunk and the pairs' muxes stand beside
 their tiles. The flat setup misses lie on the ring closure and on the paths
 from the top into the tiles, whose top side now runs 816 to 857 ps behind
 the clock pin at SS.
+
+7 Revision B, sign-off runs
+===========================
+
+The top of run top-h10 had ``signoff run signoff/scilla_vsu.toml --only
+slack,electrical`` (64 minutes on 4 cores). Its electrical check passes
+every item, and the port-buffer item that failed in runs top-f1 and top-s3
+is met, so its pending row is removed. The worst slack of each mode and
+corner, in ps, follows.
+
+=========  ======  =========  ========  =======================================
+Mode       Corner  Setup      Hold      Worst setup path
+=========  ======  =========  ========  =======================================
+func       SS      -194.0     +13.6     ``issue_valid`` into the sequencer
+func       TT      -35.8      +4.8      the same
+func       FF      +46.6      +0.2
+shift      SS      -1,185.1   -198.6    lane inputs of pair 1
+shift      TT      -1,006.2   -151.9    the same
+shift      FF      -915.8     -161.4    the same
+capture    SS      -657.5     -198.6    ``scan_en`` into the spine's scan enables
+=========  ======  =========  ========  =======================================
+
+At SS in the functional mode the misses are the issue inputs (-194 ps, 66
+ends), the lane inputs into the tiles (-138 to -160 ps, about 520 ends a
+tile), the closure's receive and send halves (-60.4 and -55.5 ps, 448 ends),
+the sequencer's own stage (-44.8 ps) and the lane outputs' budget (-44.5 ps,
+171 ends). The tile view's minimum period no longer fails, since the views
+carry no derates of their own. The shift mode's lane inputs count from
+``shift_clk0``'s registers, as no top register runs on ``shift_clk1`` to
+``shift_clk3``, and pair 1 captures them 1.25 ns later, before their
+budget of 35% of the period has run out. Budgeted on the pair clocks they
+missed hold by 454 ps instead (run top-s3), and a false path on them made
+the constraint audit run past 20 minutes in a trial; the constraint is
+open.
+
+The tile of run tile-b7 had a full run with ``--record`` (4 cores). When
+this pass ended its constraint audit was still running, and it had given
+the lines below.
+
+::
+
+   PASS  lock, placement, size, structure, design, lvs, equiv, crossings
+   PASS  parasitics, electrical, corners, grid, coverage, rtl, routing
+   PASS  slack        45 of 45 items passed, 808 s
+   PASS  bench        15 of 15 items passed, 1473 s
+   PASS  power        3 of 3 items passed, 1629 s
+   FAIL  ir           1 of 2 items passed, 2183 s
+           fail drop/VDD: 0.60629 % (at most 0.6), 4.24 mV at input5534 (15.039, 1.35)
+   PASS  drc          3 of 3 items passed, 2533 s
+   PASS  gatesim      24 of 24 items passed, 2548 s
+   PASS  mutants      2 of 2 items passed, 2648 s
+
+The tile of run tile-r3 dropped 0.58%. The worst node is a lane input
+buffer in the bottom row, and the tile's link registers and inverters now
+fill strips along its east and west edges.
