@@ -248,9 +248,9 @@ missed hold by 454 ps instead (run top-s3), and a false path on them made
 the constraint audit run past 20 minutes in a trial; the constraint is
 open.
 
-The tile of run tile-b7 had a full run with ``--record`` (4 cores). When
-this pass ended its constraint audit was still running, and it had given
-the lines below.
+The tile of run tile-b7 had a full run with ``--record`` (4 cores, 85
+minutes), which gave the lines below. Its figures are in
+``runs/signoff.csv``, which that run wrote.
 
 ::
 
@@ -264,7 +264,17 @@ the lines below.
    PASS  drc          3 of 3 items passed, 2533 s
    PASS  gatesim      24 of 24 items passed, 2548 s
    PASS  mutants      2 of 2 items passed, 2648 s
+   PASS  exceptions   3 of 3 items passed, 5047 s
+   PASS  clocks       15 of 15 items passed, 5049 s
+   PASS  constrained  26 of 26 items passed, 5049 s
+   PASS  sdc          29 of 29 items passed, 5055 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row vsu_tile:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vsu_tile (not signed off): 25 passed; failed: ir, record
 
 The tile of run tile-r3 dropped 0.58%. The worst node is a lane input
 buffer in the bottom row, and the tile's link registers and inverters now
-fill strips along its east and west edges.
+fill strips along its east and west edges. The record check failed only
+because ``signoff/pending`` still listed it while the run wrote its figures;
+that row is now removed, and the tile's one remaining miss is its IR drop.
