@@ -19,11 +19,14 @@ set link_lane_order        {0 7 1 6 2 5 3 4}
 set routing_signal_layers  M2-M6
 
 # Power grid
+# The M5 straps stand 3.6 um apart, where 5.4 um left the lane input buffers in the bottom rows with a VDD
+# drop of 0.606% against 0.6% at sign-off (run tile-b7): each rail's current reaches M5 through one via
+# stack a crossing, so more straps mean more stacks and shorter rails.
 set grid_pin_layer         M6
 set grid_rail_width        0.018
 set grid_m5_width          0.120
 set grid_m5_spacing        0.072
-set grid_m5_pitch          5.400
+set grid_m5_pitch          3.600
 set grid_m5_offset         0.300
 set grid_m6_width          0.288
 set grid_m6_spacing        0.096
