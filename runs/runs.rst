@@ -51,11 +51,13 @@ top-h5     7dd9c2b+    scilla_vsu  global rt.  -117.2    -57,600      \-        
 top-h6     1c4edb8     scilla_vsu  global rt.  -103.8    -48,300      +27.7     5         \-           \-
 top-h7     7dd9c2b+    scilla_vsu  global rt.  -94.5     -89,300      \-        9         \-           \-
 top-h10    1c4edb8     scilla_vsu  final       -287.3    -1,153,258   -15.6     \-        0            12,616 own
+tile-b8    506ee77     vsu_tile    final       -35.2     -15,230      -2.5      \-        0            7,581
+top-h11    506ee77     scilla_vsu  final       -334.7    -1,208,446   -11.4     19        0            12,506 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
 ``tile-route.rst``, ``tile-hold.rst``, ``tile-links.rst``, ``top-p1.rst``,
-``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst`` and
-``signoff.rst``. A commit with a plus sign means that commit's sources with
+``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst``,
+``tile-grid.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
 the settings of the run's record, which the next commit changed. The
 testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.
