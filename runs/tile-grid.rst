@@ -48,9 +48,23 @@ The hold miss of -2.5 ps after the hold ECO is new and is listed in
 changed. The tile was built twice from the committed files at eight
 threads and gave the same DEF, views and LEF byte for byte.
 
-The full sign-off run of tile-b8 (``signoff run --record``, six cores) was
-started on commit 506ee77; whether its ir check now passes is not known from
-this record, and ``vsu_tile:ir`` stays listed until it reports.
+The full sign-off run of tile-b8 (``signoff run --record``, six cores, on
+commit 506ee77) gave these lines before this record was written; its
+timing audit had not ended, so the run has no verdict and no row in
+``runs/signoff.csv`` here::
+
+   PASS  lock, placement, size, design, structure, lvs, grid, rtl, equiv,
+         crossings, bench, parasitics, electrical, slack (45 of 45),
+         corners, coverage, power, routing, drc, gatesim, mutants
+   FAIL  ir           2 of 3 items passed, 1075 s
+         fail pending/*: nothing fails under the pending row vsu_tile:ir: remove the row
+   ir/VDD.log  Worstcase IR drop: 2.81e-03 V
+   ir/VSS.log  Worstcase IR drop: 2.99e-03 V
+
+The drop is now 2.81 mV on VDD and 2.99 mV on VSS, 0.40% and 0.43% of
+0.7 V against 0.6% (was 4.24 mV, 0.606%), and the ir check failed only on
+its pending row, which this commit removes. A full run without that row
+is still needed for the tile's SIGNOFF PASS.
 
 4 Top on the new views
 ======================
