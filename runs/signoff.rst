@@ -278,3 +278,40 @@ buffer in the bottom row, and the tile's link registers and inverters now
 fill strips along its east and west edges. The record check failed only
 because ``signoff/pending`` still listed it while the run wrote its figures;
 that row is now removed, and the tile's one remaining miss is its IR drop.
+
+8 Tile signed off
+=================
+
+The tile of run tile-b8 (commit b1b44c8, the grid of commit 506ee77),
+rebuilt from the committed files, had a full ``signoff run
+signoff/vsu_tile.toml --record -j 6`` with signoff 1.6d, in 85 minutes.
+It wrote the figures in ``runs/signoff.csv`` and gave the verdict below.
+
+::
+
+   PASS  lock, placement, size, design, structure, grid, lvs, crossings,
+         parasitics, electrical (19 of 19), corners, equiv, coverage,
+         routing, bench (15 of 15), power, rtl, drc, gatesim, mutants
+   PASS  slack        45 of 45 items passed, 748 s
+           setup/func/SS: 0.014698 ns (at least 0), west_rx_hops[9] to
+             g_lane_out[2].u_lane_out.slot_word[338]$_DFF_P_/D
+           hold/func/SS: 0.012563 ns (at least 0)
+   PASS  ir           2 of 2 items passed, 1978 s
+           drop/VDD: 0.402 % (at most 0.6), 2.81 mV
+           drop/VSS: 0.42771 % (at most 0.6), 2.99 mV
+   PASS  exceptions   3 of 3 items passed, 5062 s
+   PASS  clocks       15 of 15 items passed, 5065 s
+   PASS  constrained  26 of 26 items passed, 5066 s
+   PASS  sdc          29 of 29 items passed, 5074 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.014698 hold_slack_ns=0.00261 power_mw=39.77
+            cell_area_um2=7536.9 die_area_um2=10682 timed_endpoints=79016
+   SIGNOFF PASS vsu_tile: 26 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, goals, faults, record
+
+The tile is signed off at this commit. Its worst setup slack at SS is
++14.7 ps and its worst hold slack +2.6 ps (FF). The flow's own estimate for
+the same layout stays at -35.2 ps setup and -2.5 ps hold, the two
+``vsu_tile_final_*`` rows of ``signoff/pending``. These rows describe the
+layout tools' timing, which counts the crosstalk of neighbouring wires
+twice, and not sign-off.
