@@ -52,7 +52,7 @@ puts "cts: trees behind [dict size $mux_outputs] clock muxes: [lmap inst [dict v
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [dict keys $mux_outputs] \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L -max_skew 40
+    -buf_list $clock_tree_cells -root_buf $clock_root_cell -max_skew 40
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

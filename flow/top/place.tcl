@@ -204,11 +204,16 @@ foreach inst [$block getInsts] {
     dict set group_stages $group $position $name $inst
 }
 set leg_east [expr {$leg_width}]
+set group_spans [dict create]
 dict for {group positions} $group_stages {
     set far [lindex $tiles [expr {2 * $group + 1}]]
     set far_x [expr {([[$far getBBox] xMin] + [[$far getBBox] xMax]) / 2.0 / $dbu}]
+    set near_x [expr {[[[lindex $tiles [expr {2 * $group}]] getBBox] xMin] / double($dbu)}]
+    dict set group_spans $group [list $near_x [expr {[[$far getBBox] xMax] / double($dbu)}]]
     dict for {position members} $positions {
         set centre [expr {$leg_east + $position * ($far_x - $leg_east) / $spine_stages}]
+        dict set group_spans $group [list [expr {min([lindex [dict get $group_spans $group] 0], $centre - $spine_group_width / 2)}] \
+                                          [lindex [dict get $group_spans $group] 1]]
         set south [expr {$position == 1 ? $band_first : $band_second}]
         set box [list [expr {max($leg_east + 1.0, $centre - $spine_group_width / 2)}] $south \
                       [expr {$centre + $spine_group_width / 2}] [expr {$south + $spine_group_height}]]
@@ -217,10 +222,13 @@ dict for {group positions} $group_stages {
     }
 }
 
-# Clock muxes beside their tile pair
-# A pair's mux and the core clock's copy for its group stand together above the channel between the pair's
-# tiles, so that the two trees part there. The mux is the cell that drives the tiles' clock pins, and the
-# copy the one that drives the clock pins of the group's tile stages.
+# Clock muxes beside their tile pair, copies amid their registers
+# A pair's mux stands above the channel between the pair's tiles. The mux is the cell that drives the
+# tiles' clock pins, and the copy the one that drives the clock pins of the group's spine stages and tile
+# ends, which reach from the group's first stage near the leg to its far tile. Beside its pair, copy 3
+# stood some 530 um from its farthest register, its tree took 475 ps, and every other tree was padded to
+# it (run top-h11). Each copy therefore stands above the channel nearest the middle of its registers' span,
+# on a trunk tap of its own.
 proc clock_driver {iterm} {
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { return [$other getInst] }
@@ -228,10 +236,16 @@ proc clock_driver {iterm} {
     error "place: no driver on the clock of [[$iterm getInst] getName]"
 }
 
+set channels {}
+for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
+    lappend channels [list [expr {[[[lindex $tiles $index] getBBox] xMax] / double($dbu)}] \
+                           [expr {[[[lindex $tiles [expr {$index + 1}]] getBBox] xMin] / double($dbu)}]]
+}
 set pair_muxes {}
+set copy_muxes {}
+set channel_members {}
 for {set pair 0} {$pair < 4} {incr pair} {
     set first  [lindex $tiles [expr {2 * $pair}]]
-    set second [lindex $tiles [expr {2 * $pair + 1}]]
     set ctl_register [lindex [lmap inst [dict values [pin_registers $first ctl_*]] {
         if {![[$inst getMaster] isSequential]} continue
         set inst
@@ -239,11 +253,24 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set mux    [clock_driver [$first findITerm clk]]
     set copy   [clock_driver [$ctl_register findITerm CLK]]
     if {$mux eq $copy} { error "place: pair $pair shares its mux with the spine" }
-    set west [expr {[[$first getBBox] xMax] / double($dbu)}]
-    set east [expr {[[$second getBBox] xMin] / double($dbu)}]
-    set box  [list $west $band_ends $east [expr {$band_ends + $clock_mux_height}]]
-    inclusive_region clock_pair$pair $box [dict create [$mux getName] $mux [$copy getName] $copy]
-    dict set pair_muxes $pair [list $mux $copy]
+    dict lappend channel_members [expr {2 * $pair}] $mux
+    lassign [dict get $group_spans $pair] span_west span_east
+    set middle [expr {($span_west + $span_east) / 2}]
+    set nearest 0
+    foreach channel $channels index [lsearch -all $channels *] {
+        lassign $channel west east
+        lassign [lindex $channels $nearest] best_west best_east
+        if {abs(($west + $east) / 2 - $middle) < abs(($best_west + $best_east) / 2 - $middle)} { set nearest $index }
+    }
+    dict lappend channel_members $nearest $copy
+    dict set pair_muxes $pair [list $mux]
+    dict set copy_muxes $pair [list $copy]
+    puts [format "place: copy %d for registers from x %.1f to %.1f um, above channel %d" $pair $span_west $span_east $nearest]
+}
+dict for {channel members} $channel_members {
+    lassign [lindex $channels $channel] west east
+    set box [list $west $band_ends $east [expr {$band_ends + $clock_mux_height}]]
+    inclusive_region clock_channel$channel $box [dict create {*}[concat {*}[lmap inst $members { list [$inst getName] $inst }]]]
 }
 
 # Leg logic
@@ -404,9 +431,10 @@ puts "place: $swapped closure registers of the fast threshold"
 # Each clock port feeds its muxes through a buffer at its pin and a trunk of repeaters along the spine. The
 # core and shift clocks enter between tiles 3 and 4 and climb to a hub in the spine. From there a branch
 # runs to a node between pairs 0 and 1 and one between pairs 2 and 3, and each node feeds its two pairs and,
-# in the west, the leg. Every pair thus sits at the same trunk length from the pin, on every clock, and a
-# pair's two muxes share one tap, so that the tiles and the top's registers beside them share the clock up
-# to it. The trunk is kept from the tree builder and the repairs.
+# in the west, the leg. Every pair thus sits at the same trunk length from the pin, on every clock. Each
+# core clock copy has a tap of its own on the nearest node or the hub, so that its tree starts amid its
+# registers; the tiles and the top's registers beside them share the clock up to that node. The trunk is
+# kept from the tree builder and the repairs.
 set trunk_y     [expr {$band_ends + $clock_mux_height / 2}]
 set trunk_cells {}
 set trunk_nets  {}
@@ -463,25 +491,37 @@ foreach port_name {clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 hclk} {
         dict for {pair members} $pair_muxes {
             if {$inst in $members} { set tap $pair }
         }
+        dict for {pair members} $copy_muxes {
+            if {$inst in $members} { set tap copy$pair }
+        }
         dict lappend taps $tap [get_pins [$iterm getName]]
     }
 
     # Tap buffers beside their muxes, then the branches
-    set branches {west {} east {}}
+    # A copy's tap hangs from whichever of the two nodes and the hub is nearest to it: copy 2, above the
+    # channel next to the hub, took 438 ps to its mux through the west node (run top-h12).
+    set branches {west {} east {} hub {}}
+    set node_x_hub [dict merge $node_x [dict create hub [lindex $port_point 0]]]
     dict for {tap pins} $taps {
         set point [centre_of [lsort -unique [lmap pin $pins { sta::sta_to_db_inst [get_cells -of_objects $pin] }]]]
-        set side [expr {$tap eq "leg" || $tap < 2 ? "west" : "east"}]
+        if {[string match copy* $tap]} {
+            set x [lindex $point 0]
+            set side [lindex [lsort -real -index 1 [lmap {name value} $node_x_hub { list $name [expr {abs($x - $value)}] }]] 0 0]
+        } else {
+            set side [expr {$tap eq "leg" || $tap < 2 ? "west" : "east"}]
+        }
         set input [trunk_buffer $pins $point]
         if {$port_name eq "hclk"} {
             set root [trunk_edge $input $port_point $point]
             continue
         }
-        set node [list [dict get $node_x $side] $trunk_y]
+        set node [list [dict get $node_x_hub $side] $trunk_y]
         dict lappend branches $side [trunk_edge $input $node $point]
     }
     if {$port_name ne "hclk"} {
         set hub [list [lindex $port_point 0] $trunk_y]
-        set inputs {}
+        set inputs [dict get $branches hub]
+        dict unset branches hub
         dict for {side pins} $branches {
             if {![llength $pins]} continue
             set node [list [dict get $node_x $side] $trunk_y]
@@ -525,7 +565,12 @@ foreach port [get_ports lane_*] {
 puts "place: $lane_buffers lane port buffers under their pins"
 
 # Electrical repair
+# The port buffers are then kept as they are. Left to the repairs, 3,900 of them went to the fast threshold
+# for a few picoseconds on the lane outputs and took the SLVT share to 40% (run top-h12).
 repair_design
+set port_buffers [get_cells -quiet {input* output*}]
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers kept from the repairs"
 detailed_placement
 
 # Setup repair at the slow corner

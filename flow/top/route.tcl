@@ -56,6 +56,10 @@ estimate_parasitics -global_routing
 repair_design
 flow_hook repair
 repair_timing -setup
+# The port buffers, kept from the setup repairs since placement, are open to hold repair: kept, they left
+# the lane outputs of pair 3 up to 21.7 ps short of hold at FF (run top-h13).
+set port_buffers [get_cells -quiet {input* output*}]
+unset_dont_touch $port_buffers
 repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 
 # Legalize and route the repairs

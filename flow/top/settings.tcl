@@ -92,10 +92,16 @@ set closure_repeater_step  60.0
 set closure_channel_step   4.0
 set closure_channel_spread 28.0
 
-# Clock muxes and trunks
-# Each trunk repeater drives at most one step of wire.
+# Clock muxes, trunks and trees
+# Each trunk repeater drives at most one step of wire. The trunk and tree cells are of the fast threshold:
+# a path from a port or between the top and a tile shares no clock cell with the register at its other end
+# beyond the trunk, so the 5% derates take a tenth of the whole latency from it, and at the low threshold
+# the registers sat 780 to 830 ps behind the clock pin at SS (run top-h11). The delay chains that even out
+# the trees stay at the low threshold.
 set clock_mux_height     4.0
-set clock_trunk_cell     BUFx12f_ASAP7_75t_L
+set clock_trunk_cell     BUFx12f_ASAP7_75t_SL
+set clock_tree_cells     {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_cell      BUFx12_ASAP7_75t_SL
 set clock_trunk_step     100.0
 set clock_trunk_layers   M5-M7
 
