@@ -53,6 +53,9 @@ top-h7     7dd9c2b+    scilla_vsu  global rt.  -94.5     -89,300      \-        
 top-h10    1c4edb8     scilla_vsu  final       -287.3    -1,153,258   -15.6     \-        0            12,616 own
 tile-b8    506ee77     vsu_tile    final       -35.2     -15,230      -2.5      \-        0            7,581
 top-h11    506ee77     scilla_vsu  final       -334.7    -1,208,446   -11.4     19        0            12,506 own
+top-h12    b1b44c8+    scilla_vsu  final       -333.1    -896,011     -16.0     15        0            11,467 own
+top-h13    b1b44c8+    scilla_vsu  final       -334.2    -801,573     -21.7     15        0            11,415 own
+top-h14    882d4ec     scilla_vsu  final       -317.5    -788,866     -17.6     15        0            11,298 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,

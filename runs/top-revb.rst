@@ -178,3 +178,86 @@ top, as sign-off does, is to be decided from a sign-off timing run.
 The sign-off command, the flat timing across the tiles, the shift and
 capture modes, the equivalence proof, the scan shift simulation and the IR
 script were not run on these layouts. The DRC of the merged GDS was not run.
+
+6 Shallower clock trees
+=======================
+
+6.1 Diagnosis
+-------------
+
+The clock paths of the routed top-h11 were read stage by stage at SS.
+From the clock pin to the mux of a pair, eight trunk stages of
+``BUFx12f_ASAP7_75t_L`` took 260 to 270 ps and the mux 50 to 70 ps. Behind
+the mux, each tree but one began with a chain of six to nine delay buffers
+of 25 ps, and then five or six tree levels of 40 to 50 ps. The one tree
+without a chain was copy 3's: beside pair 3 at x = 872 um, it clocked
+registers from x = 342 um (group 3's first spine stage) to 890 um, eleven
+levels deep and 475 ps long, and every other tree was padded to it. The
+registers thus sat 780 to 830 ps behind the clock pin at SS.
+
+A path from a port shares no clock cell with its register, so the 5% derates
+take about a tenth of the whole latency from it, early and late. On the
+issue inputs at FF the reference register and the capturing register stood
+75 ps apart after derates; the hold repair padded them with six to nine
+buffers, which cost 280 to 340 ps at SS, and ``issue_valid`` missed setup by
+334.7 ps behind them.
+
+6.2 Runs
+--------
+
+Each run is judged on the routed top at SS and FF with the flow's timing.
+
+* top-h12: each core clock copy stands above the channel nearest the middle
+  of its registers' span, on a trunk tap of its own (copies 1 to 3 move one
+  channel west), and the trunk and tree cells take the fast threshold. The
+  registers arrive at 674 to 692 ps (was 881 to 905 ps at the same stage),
+  with 35 delay buffers in place of 82. Hold buffers fell from 15.8% to
+  7.6% of the cell area and the setup TNS from -1,208 to -896 ns, but the
+  SLVT share rose to 40.4%: with the lane outputs now within reach, setup
+  repair moved 2,900 of their port buffers to the fast threshold for a few
+  picoseconds each.
+* top-h13: the port buffers are kept from the repairs after placement's
+  electrical repair, and a copy's tap may also hang from the hub (copy 2,
+  above the channel next to the hub, reached its mux at 438 ps through the
+  west node in top-h12). SLVT 27.7%, registers at 660 to 677 ps, but the
+  lane outputs of pair 3 missed hold at FF by 21.7 ps (TNS -42 ns), since
+  hold repair left the kept buffers alone.
+* top-h14: hold repair may again work on the port buffers, after the last
+  setup repair.
+
+=====================  ==============  ==============  ==============  ==============
+Figure                 top-h11         top-h12         top-h13         top-h14
+=====================  ==============  ==============  ==============  ==============
+Placed WNS             -112.7 ps       -102.7 ps       -110.9 ps       -110.9 ps
+Global route WNS       -110.8 ps       -117.2 ps       -113.6 ps       -113.6 ps
+Overflow (tracks)      19              15              15              15
+Registers behind pin   881 to 905 ps   674 to 692 ps   660 to 677 ps   660 to 677 ps
+ (SS, at the tree)
+Setup WNS / TNS, SS    -334.7 / -1208  -333.1 / -896   -334.2 / -802   -317.5 / -789
+ (ps / ns)
+Setup WNS, FF          -12.1 ps        -0.5 ps         -18.2 ps        -8.0 ps
+Hold WNS, SS / FF      -2.5 / -11.4    0.0 / -16.0     -18.7 / -21.7   -9.4 / -17.6
+Hold TNS, FF           -7,089 ps       -24.8 ps        -42,306 ps      -34,748 ps
+Closure half sums, SS  -422 to -498    -422 to -526    -393 to -452    -403 to -456
+Hold buffer area       15.77%          7.62%           8.41%           7.34%
+SLVT share             21.5%           40.4%           27.7%           28.5%
+Router violations      0               0               0               0
+=====================  ==============  ==============  ==============  ==============
+
+Top-h14's scripts are kept. The hold buffers fall from 1,973 to 829 um2
+and the cells from 81,418 to 65,157, and every timing total improves, while
+the worst path is still ``issue_valid`` (-317.5 ps), now behind five hold
+buffers instead of nine. The remaining hold misses are the lane outputs of
+pair 3 at FF (-17.6 ps, TNS -34.7 ns), which hold repair on global
+routes did not reach: their tiles' registers run early against the top's
+reference register at FF, while the trees are balanced at SS only.
+
+6.3 Still open
+--------------
+
+The floor of the trees is now the pair muxes' trunk (about 380 ps from the
+pin at SS) plus the tile's own tree (204 ps), so the next gain must come
+from the trunk. Hold on the port paths stays the main cost: a minimum input
+delay of 0 at the mean register and 5% derates on some 650 ps of clock
+with no common cell ask for 40 to 60 ps of padding at FF, which the SS
+corner pays three times over.
