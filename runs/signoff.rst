@@ -315,3 +315,99 @@ the same layout stays at -35.2 ps setup and -2.5 ps hold, the two
 ``vsu_tile_final_*`` rows of ``signoff/pending``. These rows describe the
 layout tools' timing, which counts the crosstalk of neighbouring wires
 twice, and not sign-off.
+
+9 Top of run top-h14
+====================
+
+9.1 Own checks
+--------------
+
+Flat timing (``make skew-unit``, the functional mode at SS and FF, each
+tile's final netlist and parasitics read at its instance path) and the skew
+script ran on the final netlists of tile-b8 and top-h14, with the
+``sta`` timer, which counts crosstalk once. Each session took 9.4 minutes
+and 6.8 GB.
+
+================================  ==========================================
+Check                             Result
+================================  ==========================================
+Flat timing, func, SS             setup -197.9 ps (2,665 ends, TNS
+                                  -35.9 ns), hold +12.8 ps
+Flat timing, func, FF             setup +55.5 ps, hold +0.18 ps
+Skew within each tile             13.6 ps at SS, 12.7 ps at FF, limit 60 ps
+Skew across the unit              85.7 ps at SS, 59.9 ps at FF, limit 120 ps
+================================  ==========================================
+
+The worst flat end is ``issue_valid`` into the sequencer, as in the
+layout tools' timing. The paths from the top into the tiles miss by up to
+68.3 ps (into tile 7, the ring closure's receive half) and 43.8 ps (into
+tile 0). In top-h10 the flat setup missed by 204.8 ps on 12,965 ends. The
+unit's skew rose from 50.9 to 85.7 ps at SS, between the earliest spine
+register and the latest closure register; it stays under 120 ps. The shift
+and capture modes were not run flat.
+
+9.2 Sign-off timing and electrical
+----------------------------------
+
+``signoff run signoff/scilla_vsu.toml --only slack,electrical -j 6`` ran in
+76 minutes. Electrical passes 19 of 19 items; slack passes 40 of 54. Its
+worst slack by mode and corner, in ps, is below.
+
+=========  ======  =========  ========  =============================================
+Mode       Corner  Setup      Hold      Worst path or miss
+=========  ======  =========  ========  =============================================
+func       SS      -207.7     +20.1     ``issue_valid`` into the sequencer; 1,660 of
+                                        22,772 ends, TNS -36.6 ns; lane outputs
+                                        -16.6 ps on 12 ends
+func       TT      -47.6      +9.6      the same input, 32 ends
+func       FF      +45.2      +3.6
+shift      SS      -1,055.8   -157.9    lane inputs of pair 1 (1,040 ends);
+                                        ``scan_out[91]`` -1,343.9 ps; hold on the
+                                        core-to-fabric read data in test
+shift      TT      -916.2     -123.1    the same
+shift      FF      -846.8     -98.5     the same
+capture    SS      +150.3     -157.9    ``scan_out[91]`` -1,343.9 ps; hold as in shift
+capture    TT      +1,045.5   -123.1
+capture    FF      +1,549.2   -98.5
+=========  ======  =========  ========  =============================================
+
+Against top-h10's run (section 7): the functional mode meets hold at every
+corner, the lane outputs' miss falls from 44.5 to 16.6 ps, and the worst
+setup at SS moves from -194.0 to -207.7 ps on the same issue input, which
+still passes five hold buffers. The capture mode now meets setup, where
+``scan_en`` missed the spine's scan enables by 657.5 ps. The shift mode's
+lane inputs of pair 1 still count from ``shift_clk0``'s registers (section
+7), and the output budget of ``scan_out[91]``, a chain of the top, misses
+at SS only (+45.7 ps at TT).
+
+9.3 Sign-off IR
+---------------
+
+``signoff run signoff/scilla_vsu.toml --only ir -j 2`` on top-h14 ran in
+86 minutes and failed both items:
+
+::
+
+   FAIL  ir           0 of 2 items passed, 5186 s
+           fail drop/VDD: 5.0711 % (at most 1.8), 35.5 mV at u_tile_3 (483.651, 59.217)
+           fail drop/VSS: 6.127 % (at most 1.8), 42.9 mV at hold119068 (383.211, 0)
+           note: static, with ideal supplies: VDD at the 255 points of power.sources;
+                 VSS at the 243 points of power.sources
+
+The voltage files were binned by 100 x 25 um. Two kinds of node exceed
+the limit of 12.6 mV:
+
+* The rows under the tiles (y under 8.64 um): 22 to 43 mV on VSS and 16 to
+  22 mV on VDD, at the lane port buffers and their hold buffers. These rows
+  had no M6 left, so they were fed through the channels' M5 straps from the
+  spine. Run top-h15 keeps their M6 straps (section 7 of
+  ``runs/top-revb.rst``).
+* One node per tile, at the tile's middle (for example u_tile_3 at
+  483.65, 59.22 um): 23 to 35 mV. The command draws each tile's whole
+  current, its 39.8 mW from the tile's own run, at this one node; the tile
+  draws it over its M6 straps. This part of the figure is the command's
+  model of a hardened block, not a drop of the grid.
+
+Elsewhere the drop is at most 12.8 mV on VSS (the closure channel east of
+tile 7) and 14.0 mV on VDD (the spine's southern band), both at or just
+over the limit.

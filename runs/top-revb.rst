@@ -261,3 +261,26 @@ from the trunk. Hold on the port paths stays the main cost: a minimum input
 delay of 0 at the mean register and 5% derates on some 650 ps of clock
 with no common cell ask for 40 to 60 ps of padding at FF, which the SS
 corner pays three times over.
+
+7 Rows under the tiles
+======================
+
+Sign-off's IR check on top-h14 (``runs/signoff.rst``, section 9.3) found
+its worst real drops in the 8.64 um of rows between the die's south edge
+and the tiles: 22 to 43 mV on VSS at the lane port buffers and their hold
+buffers, against 12.6 mV. The grid stage took every M6 shape out of the
+channels below the spine, these rows included, so their rails reached the
+upper grid only through the channels' M5 straps, 120 um up to the spine.
+Run top-h15 (commit 6db13fb) keeps the M6 straps of these rows, tied to the
+M7 straps above them; the channels beside the tiles still keep none.
+
+=====================  ==============  ==============
+Figure                 top-h14         top-h15
+=====================  ==============  ==============
+Setup WNS / TNS, SS    -317.5 / -789   -319.5 / -791
+ (ps / ns)
+Hold WNS, SS / FF      -9.4 / -17.6    -11.5 / -17.8
+Hold buffer area       7.34%           7.34%
+SLVT share             28.5%           28.5%
+Router violations      0               0
+=====================  ==============  ==============
