@@ -60,14 +60,9 @@ pdngen
 
 # M6 out of the channels
 # pdngen leaves M6 stubs in the channels beside the tiles, some of which ended 0.1 um from a tile's edge and
-# blocked the tile's M6 link pins there. Beside the tiles the channels keep no M6, and their cells take
-# their supply through the M5 straps, which run on into the spine. The rows under the tiles keep their M6
-# straps, which reach the M7 straps above: without them the lane port buffers there drew their current
-# through the M5 straps of the channels from the spine, and sign-off's IR check found 16 to 22 mV at them
-# (run top-h14).
-set tile_boxes [lmap inst [$block getInsts] { if {![$inst isBlock]} continue; $inst getBBox }]
-set row_top    [expr {[tcl::mathfunc::max {*}[lmap box $tile_boxes { $box yMax }]] / double($dbu)}]
-set row_bottom [expr {[tcl::mathfunc::min {*}[lmap box $tile_boxes { $box yMin }]] / double($dbu)}]
+# blocked the tile's M6 link pins there. Below the spine the channels keep no M6, and their cells take
+# their supply through the M5 straps, which run on into the spine.
+set row_top  [expr {[lindex [lsort -real [lmap inst [$block getInsts] { expr {[$inst isBlock] ? [[$inst getBBox] yMax] : 0} }]] end] / double($dbu)}]
 set leg_edge [expr {$leg_width * $dbu}]
 set removed 0
 foreach net_name {VDD VSS} {
@@ -76,7 +71,6 @@ foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box yMax] > $row_top * $dbu || [$box xMin] < $leg_edge} continue
-            if {[$box yMax] <= $row_bottom * $dbu} continue
             if {[$box isVia]} {
                 lappend vias $box
             } elseif {[[$box getTechLayer] getName] eq "M6"} {
@@ -99,8 +93,7 @@ foreach net_name {VDD VSS} {
     foreach bterm [[$block findNet $net_name] getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq "M6" && [$box yMax] <= $row_top * $dbu && [$box xMin] >= $leg_edge
-                    && [$box yMax] > $row_bottom * $dbu} {
+                if {[[$box getTechLayer] getName] eq "M6" && [$box yMax] <= $row_top * $dbu && [$box xMin] >= $leg_edge} {
                     odb::dbBox_destroy $box
                     incr removed
                 }
