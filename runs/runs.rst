@@ -56,12 +56,12 @@ top-h11    506ee77     scilla_vsu  final       -334.7    -1,208,446   -11.4     
 top-h12    b1b44c8+    scilla_vsu  final       -333.1    -896,011     -16.0     15        0            11,467 own
 top-h13    b1b44c8+    scilla_vsu  final       -334.2    -801,573     -21.7     15        0            11,415 own
 top-h14    882d4ec     scilla_vsu  final       -317.5    -788,866     -17.6     15        0            11,298 own
-top-h15    6db13fb     scilla_vsu  final       -319.5    -790,596     -17.8     15        0            11,298 own
+top-h15    6db13fb-    scilla_vsu  final       -319.5    -790,596     -17.8     15        0            11,298 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
 ``tile-route.rst``, ``tile-hold.rst``, ``tile-links.rst``, ``top-p1.rst``,
 ``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst``,
 ``tile-grid.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
-the settings of the run's record, which the next commit changed. The
+the settings of the run's record, which the next commit changed; a minus sign, a commit that a later one took back. The
 testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.

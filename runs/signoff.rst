@@ -398,10 +398,10 @@ The voltage files were binned by 100 x 25 um. Two kinds of node exceed
 the limit of 12.6 mV:
 
 * The rows under the tiles (y under 8.64 um): 22 to 43 mV on VSS and 16 to
-  22 mV on VDD, at the lane port buffers and their hold buffers. These rows
-  had no M6 left, so they were fed through the channels' M5 straps from the
-  spine. Run top-h15 keeps their M6 straps (section 7 of
-  ``runs/top-revb.rst``).
+  22 mV on VDD, at the lane port buffers and their hold buffers. These
+  rows have two M6 strap pairs tied to M7 every 10.8 um; run top-h15, which
+  was to give them M6 straps, found them there already and changed nothing
+  (``runs/top-revb.rst``, section 7). The cause is open.
 * One node per tile, at the tile's middle (for example u_tile_3 at
   483.65, 59.22 um): 23 to 35 mV. The command draws each tile's whole
   current, its 39.8 mW from the tile's own run, at this one node; the tile
@@ -411,3 +411,11 @@ the limit of 12.6 mV:
 Elsewhere the drop is at most 12.8 mV on VSS (the closure channel east of
 tile 7) and 14.0 mV on VDD (the spine's southern band), both at or just
 over the limit.
+
+9.4 Scan
+--------
+
+On the final netlists of tile-b8 and top-h15, whose placement and chains
+are top-h14's, ``scripts/check_scan.py`` gives 92 chains of 951 to 954
+flops (0.3% apart, at most 1,000), and ``make scan-shift-unit`` shifts
+through all 92 chains with no mismatch in 1,912 cycles.

@@ -262,17 +262,22 @@ delay of 0 at the mean register and 5% derates on some 650 ps of clock
 with no common cell ask for 40 to 60 ps of padding at FF, which the SS
 corner pays three times over.
 
-7 Rows under the tiles
-======================
+7 Rows under the tiles (taken back)
+===================================
 
 Sign-off's IR check on top-h14 (``runs/signoff.rst``, section 9.3) found
-its worst real drops in the 8.64 um of rows between the die's south edge
-and the tiles: 22 to 43 mV on VSS at the lane port buffers and their hold
-buffers, against 12.6 mV. The grid stage took every M6 shape out of the
-channels below the spine, these rows included, so their rails reached the
-upper grid only through the channels' M5 straps, 120 um up to the spine.
-Run top-h15 (commit 6db13fb) keeps the M6 straps of these rows, tied to the
-M7 straps above them; the channels beside the tiles still keep none.
+its worst drops away from the tiles' own nodes in the 8.64 um of rows
+between the die's south edge and the tiles: 16 to 22 mV on VDD and 22 to
+43 mV on VSS, at the lane port buffers and their hold buffers, against
+12.6 mV. The grid stage takes the M6 shapes out of the channels below the
+spine, and these rows were read as fed only through the channels' M5
+straps. Run top-h15 (commit 6db13fb) kept the rows' M6 shapes. It took out
+1,425 shapes where top-h14 took out 1,429, and the DEF shows why: the two
+M6 strap pairs of these rows, at y 0.513 and 5.913 um, start in the leg and
+were never taken out, and they meet the M7 straps every 10.8 um in both
+runs. Sign-off's IR check on top-h15 gave the same 5.07% on VDD, with the
+same 16.2 to 22.5 mV in these rows; its VSS net was not solved, as the run
+was stopped.
 
 =====================  ==============  ==============
 Figure                 top-h14         top-h15
@@ -282,5 +287,12 @@ Setup WNS / TNS, SS    -317.5 / -789   -319.5 / -791
 Hold WNS, SS / FF      -9.4 / -17.6    -11.5 / -17.8
 Hold buffer area       7.34%           7.34%
 SLVT share             28.5%           28.5%
+Sign-off IR, VDD       5.07%           5.07%
 Router violations      0               0
 =====================  ==============  ==============
+
+The change was taken back (commit 3ddcb14), and the committed files build
+top-h14 again. The cause of the drop in these rows is open. The rows hold
+the top's densest current, the 9,117 port buffers and their hold buffers,
+on rails 0.018 um wide that reach the M6 straps only through the M5 straps
+every 5.4 um; this was not measured.
