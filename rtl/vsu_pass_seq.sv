@@ -130,8 +130,14 @@ module vsu_pass_seq
   logic [14:0] a_vl;
   logic [4:0]  a_vd;
 
+  // The fields load in every cycle in which the unit offers ready, taken or
+  // not, so that issue_valid, which arrives late in the cycle, drives only the
+  // flow registers and not the enables of the stage's 60 field registers.
+  // Stage A is empty whenever ready_q is set (ready_q follows a cycle in which
+  // stage A was empty or moved on and nothing was accepted), so a load without
+  // an acceptance overwrites no operation; the check below holds this.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       a_op     <= issue_op;
       a_sew    <= issue_sew;
       a_lmul   <= issue_lmul;
@@ -369,6 +375,26 @@ module vsu_pass_seq
   always_ff @(posedge clk) begin
     if (d_done) begin
       ctl_desc <= d_desc;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Stage A holds no operation while ready_q is set, once a reset has been
+  // seen; before it the registers can hold any value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(ready_q && a_valid));
     end
   end
 
