@@ -324,6 +324,17 @@ passes ``shift_clk0``, so the top still shifts with the first pair. Each
 tile has the single clock port ``clk``. The clock gates are the kit's ICG
 cell, with its test enable on ``scan_en``.
 
+The trees behind the muxes are balanced at SS by chains of delay buffers at
+their roots, with two exceptions. Each direction's closure registers hang
+on a root of their own beside their copy's mux and are clocked early, the
+eastbound ones by 35 ps and the westbound ones by 65 ps, so that the
+sending and receiving halves of each direction come out about even (useful
+skew; the figures come from run top-h14's closure report and flat timing).
+The fabric's tree is balanced in test, where it takes ``shift_clk0`` like
+the core registers whose data it reads; in the functional mode ``hclk`` is
+asynchronous to ``clk``, and only the crossings' bounds, which ignore
+latency, join the two.
+
 7.2 Modes
 ---------
 
@@ -359,6 +370,11 @@ output only, so the chains invert between stages. The chains stay inside a
 level, hold at most 1,000 flops, and are balanced within 5% over the whole
 unit. A chain of the top never mixes the core and fabric trees without a
 lockup latch, and no chain ends on a synchronizer's first stage.
+
+Every scan port is on the leg's west edge, so each of the top's chains is a
+loop that starts and ends there: the top's flops are cut into one band a
+chain by height, and a chain runs east through the lower half of its band
+and back west through the upper half.
 
 8 Floorplan
 ===========

@@ -44,14 +44,46 @@ set mux_outputs {}
 foreach port {clk hclk} {
     set mux_outputs [dict merge $mux_outputs [clock_muxes [[$block findBTerm $port] getNet]]]
 }
+set fabric_outputs [clock_muxes [[$block findBTerm hclk] getNet]]
 if {![dict size $mux_outputs]} { error "cts: no clock mux found behind clk and hclk" }
 puts "cts: trees behind [dict size $mux_outputs] clock muxes: [lmap inst [dict values $mux_outputs] { $inst getName }]"
+
+# Closure roots
+# Each direction's closure registers hang on a root of their own, a buffer beside their copy's mux, so that
+# they can be clocked ahead of the rest of the tree (settings: closure_clock_early). The buffer's input
+# stays open while the trees are built, or the builder takes it for a register of the mux's tree and puts
+# the closure behind the whole of it, and while the muxes' trees are balanced. It then joins the mux's
+# output ahead of that tree's delay chain.
+set closure_roots {}
+foreach {pattern early} $closure_clock_early {
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict lappend groups [[$clock_pin getNet] getName] $inst
+    }
+    if {![dict size $groups]} { error "cts: no register matches $pattern" }
+    dict for {net insts} $groups {
+        if {![dict exists $mux_outputs $net]} { error "cts: registers of $pattern hang on $net, not on a clock mux" }
+        set mux [dict get $mux_outputs $net]
+        set location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+        set pins [lmap inst $insts { get_pins [string map {\\ {}} [$inst getName]]/CLK }]
+        set root [insert_buffer -buffer_cell $clock_root_cell -net [get_nets [string map {\\ {}} $net]] \
+            -load_pins $pins -location $location -buffer_name clock_closure -net_name clock_closure]
+        set root_inst [$block findInst [get_full_name $root]]
+        set root_net [[$root_inst findITerm Y] getNet]
+        [$root_inst findITerm A] disconnect
+        dict set closure_roots [$root_net getName] [list $root_inst $early $mux]
+        puts [format "cts: %d registers of %s on root %s, %.1f ps early" [llength $pins] $pattern [$root_net getName] $early]
+    }
+}
 
 # Clock trees
 # Leaf wires are priced as M5, as in the tile.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [dict keys $mux_outputs] \
+clock_tree_synthesis -clk_nets [concat [dict keys $mux_outputs] [dict keys $closure_roots]] \
     -buf_list $clock_tree_cells -root_buf $clock_root_cell -max_skew 40
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -67,9 +99,10 @@ foreach {match delay} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\([^
 }
 close $view
 
-# Mean late arrival at the slow corner of the registers behind a mux, tiles' registers included
+# Mean late arrival at the slow corner of the registers behind a root, tiles' registers included. The
+# count stops at the other roots.
 proc sink_arrival {net} {
-    global tile_insertion
+    global tile_insertion closure_roots
     set sum 0.0
     set count 0
     foreach iterm [$net getITerms] {
@@ -83,6 +116,7 @@ proc sink_arrival {net} {
             continue
         }
         set output [lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
+        if {[dict exists $closure_roots [[$output getNet] getName]]} continue
         lassign [sink_arrival [$output getNet]] more_sum more_count
         set sum [expr {$sum + $more_sum}]
         incr count $more_count
@@ -90,40 +124,99 @@ proc sink_arrival {net} {
     return [list $sum $count]
 }
 
-proc mux_arrivals {} {
-    global block mux_outputs
+# {net arrival} of each root, a net with the instance that drives it
+proc root_arrivals {roots} {
+    global block
     set arrivals {}
-    dict for {net mux} $mux_outputs {
+    dict for {net inst} $roots {
         lassign [sink_arrival [$block findNet $net]] sum count
+        if {!$count} { error "cts: no register behind $net" }
         dict set arrivals $net [expr {$sum / $count}]
     }
     return $arrivals
 }
 
-# Balance across muxes
-# Each tree gets a chain of buffers at its root until its registers, the tiles' counted with their
-# insertion delay, arrive with those of the latest tree. A buffer of the chain adds about 25 ps at the
-# slow corner. The latest tree is that of the copy beside pair 3, whose group's first spine stage stands
-# about 520 um west of it, so every other tree waits for it (run top-h8).
+# Chains of delay buffers at the roots until each root's registers arrive at its target
 set delay_cell  BUFx4_ASAP7_75t_L
 set delay_step  25.0
-set arrivals    [mux_arrivals]
-set target      [tcl::mathfunc::max {*}[dict values $arrivals]]
 set delay_chain {}
-for {set round 0} {$round < 4} {incr round} {
-    set added 0
-    dict for {net arrival} $arrivals {
-        set count [expr {int(($target - $arrival) / $delay_step + ($round ? 0.5 : 0.0))}]
-        set location [lmap value [[dict get $mux_outputs $net] getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
-        for {set index 0} {$index < $count} {incr index} {
-            lappend delay_chain [insert_buffer -buffer_cell $delay_cell -net [get_nets [string map {\\ {}} $net]] \
-                -location $location -buffer_name clock_delay -net_name clock_delay]
+proc balance_roots {roots targets} {
+    global block delay_cell delay_step delay_chain
+    set arrivals [root_arrivals $roots]
+    for {set round 0} {$round < 4} {incr round} {
+        set added 0
+        dict for {net arrival} $arrivals {
+            set count [expr {int(([dict get $targets $net] - $arrival) / $delay_step + ($round ? 0.5 : 0.0))}]
+            set location [lmap value [[dict get $roots $net] getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+            for {set index 0} {$index < $count} {incr index} {
+                lappend delay_chain [insert_buffer -buffer_cell $delay_cell -net [get_nets [string map {\\ {}} $net]] \
+                    -location $location -buffer_name clock_delay -net_name clock_delay]
+            }
+            incr added [expr {max(0, $count)}]
         }
-        incr added $count
+        if {!$added} break
+        estimate_parasitics -placement
+        set arrivals [root_arrivals $roots]
     }
-    if {!$added} break
-    estimate_parasitics -placement
-    set arrivals [mux_arrivals]
+    return $arrivals
+}
+
+# Balance across muxes, then the closure roots
+# Each mux's tree gets a chain of buffers at its root until its registers, the tiles' counted with their
+# insertion delay, arrive with those of the latest tree. A buffer of the chain adds about 25 ps at the
+# slow corner. The latest tree is that of the copy beside pair 3, whose group's first spine stage stands
+# about 520 um west of it, so every other tree waits for it (run top-h8). The closure roots follow, each
+# to the same target less its own lead.
+set core_outputs [dict filter $mux_outputs script {net inst} { expr {![dict exists $fabric_outputs $net]} }]
+set arrivals [root_arrivals $core_outputs]
+set target   [tcl::mathfunc::max {*}[dict values $arrivals]]
+set arrivals [balance_roots $core_outputs [dict map {net arrival} $arrivals { set target }]]
+
+# The fabric's tree, balanced in test
+# In the functional mode the fabric's clock is asynchronous to the core's, and only the crossings' bounds,
+# which ignore latency, join them. In test both take shift_clk0, over the core's long trunk where hclk has
+# a short one of its own, so a tree balanced on hclk came 300 ps late in test, and the core-to-fabric read
+# data missed hold by 158 ps at SS in shift and capture (run top-h14). The fabric's registers are brought
+# level with the core registers that they read, timed from shift_clk0 with the muxes in test.
+unset_case_analysis [get_ports {test_mode shift_clk0}]
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name fabric_probe -period 5000 [get_ports shift_clk0]
+set_propagated_clock [get_clocks fabric_probe]
+estimate_parasitics -placement
+set partner_sum 0.0
+set partner_count 0
+foreach cell [get_cells $fabric_partner_pattern] {
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set partner_sum [expr {$partner_sum + [get_property $pin arrival_max_rise]}]
+    incr partner_count
+}
+if {!$partner_count} { error "cts: no register matches $fabric_partner_pattern" }
+set partner_arrival [expr {$partner_sum / $partner_count}]
+if {abs($partner_arrival) > 1e6} { error "cts: shift_clk0 does not reach $fabric_partner_pattern in test" }
+set fabric_arrivals [balance_roots $fabric_outputs [dict map {net inst} $fabric_outputs { set partner_arrival }]]
+dict for {net arrival} $fabric_arrivals {
+    puts [format "cts: fabric %s at %.1f ps in test, the core registers it reads at %.1f ps" $net $arrival $partner_arrival]
+}
+delete_clock [get_clocks fabric_probe]
+set_case_analysis 0 [get_ports {test_mode shift_clk0}]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [dict merge $arrivals [root_arrivals $fabric_outputs]]
+dict for {net entry} $closure_roots {
+    lassign $entry root_inst early mux
+    [$root_inst findITerm A] connect [[lindex [lmap pin [$mux getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0] getNet]
+}
+estimate_parasitics -placement
+set closure_drivers [dict map {net entry} $closure_roots { lindex $entry 0 }]
+set closure_targets [dict map {net entry} $closure_roots { expr {$target - [lindex $entry 1]} }]
+set closure_arrivals [balance_roots $closure_drivers $closure_targets]
+dict for {net arrival} $closure_arrivals {
+    set lead [expr {$target - $arrival}]
+    puts [format "cts: %-16s registers at %.1f ps, %.1f ps ahead of the target" $net $arrival $lead]
+    if {$lead < [lindex [dict get $closure_roots $net] 1] - $delay_step} {
+        puts "cts: warning: $net leads by less than asked, its own tree is deeper than the others"
+    }
 }
 set_dont_touch $delay_chain
 dict for {net arrival} $arrivals {

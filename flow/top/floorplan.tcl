@@ -93,6 +93,16 @@ foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     odb::dbObstruction_create $block $layer {*}[lmap value $obstruction { expr {round($value * $dbu)} }]
 }
+# Bottom row
+# The lane pins stand close together on M3 and M5 along the die's south edge, where pdngen leaves out the
+# via stacks from the bottom row's VSS rail to the M5 straps: sign-off's IR check found that rail 43 mV
+# up under the tiles, where the next rail up sat at 19 mV (run top-h14). The bottom row is taken away, so
+# that no cell, tap or rail stands on the edge.
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    if {$y == 0} { odb::dbRow_destroy $row }
+}
+
 set leg_sites [expr {round($leg_east / $site_width)}]
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y

@@ -26,9 +26,9 @@ foreach cell [all_registers -clock $scan_fabric_clock -cells] { dict set fabric 
 set width [expr {round($scan_column_width * $dbu)}]
 lassign $scan_sync_stages sync_first sync_second
 
-# Units in column serpentine order
+# Units
 # A synchronizer's two stages form one unit, first stage ahead, so that its first stage feeds only its
-# second. Columns run west to east across the leg and the spine, alternately up and down.
+# second.
 set units {fabric {} core {}}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] findMTerm SI] eq "NULL"} continue
@@ -41,26 +41,72 @@ foreach inst [$block getInsts] {
         lappend members $partner
     }
     lassign [$inst getLocation] x y
-    set column [expr {$x / $width}]
     set domain [expr {[dict exists $fabric [string map {\\ {}} $name]] ? "fabric" : "core"}]
-    dict lappend units $domain [list $column [expr {$column % 2 ? -$y : $y}] $members]
+    dict lappend units $domain [list $x $y $members]
 }
 
-# The fabric's units follow the first core unit, so that the chain's ends, which the core clock times,
-# stay on core flops, and a lockup stage stands at each crossing.
-set sorted {}
-foreach domain {fabric core} {
-    dict set sorted $domain [lmap unit [lsort -integer -index 0 [lsort -integer -index 1 [dict get $units $domain]]] {
-        list $domain [lindex $unit 2]
-    }]
+# Chains as loops
+# Every scan port stands on the leg's west edge, so each chain starts and ends in the west. The core
+# units are cut into one band a chain by height, each band holding its chain's share of the flops. A
+# chain runs east through the lower half of its band and back west through the upper half, in columns
+# that alternate up and down. Chained one after the other across the whole row, the last chain ended
+# at the row's east end, and its output crossed the die through 70 buffers (run top-h14).
+
+# Serpentine order of units in columns: west to east, or east to west
+proc column_order {units width east} {
+    set keyed {}
+    foreach unit $units {
+        lassign $unit x y
+        set column [expr {$x / $width}]
+        set rank [expr {$east ? $column : -$column}]
+        lappend keyed [list $rank [expr {$column % 2 ? -$y : $y}] $unit]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
-set core_units [dict get $sorted core]
-set ordered [concat [lrange $core_units 0 0] [dict get $sorted fabric] [lrange $core_units 1 end]]
-set count 0
-foreach unit $ordered { incr count [llength [lindex $unit 1]] }
-set remaining $count
+
+set fabric_units [column_order [dict get $units fabric] $width 1]
+set fabric_count 0
+foreach unit $fabric_units { incr fabric_count [llength [lindex $unit 2]] }
+set count $fabric_count
+foreach unit [dict get $units core] { incr count [llength [lindex $unit 2]] }
 if {$count > $scan_chains * $scan_chain_limit} {
     error "scan stitch: $count flops need more than $scan_chains chains of $scan_chain_limit"
+}
+
+set bands {}
+set band {}
+set band_size 0
+set chain 0
+foreach unit [lsort -integer -index 1 [lsort -integer -index 0 [dict get $units core]]] {
+    set target [expr {$count / $scan_chains + ($chain < $count % $scan_chains) - ($chain == 0 ? $fabric_count : 0)}]
+    if {$band_size >= $target && $chain < $scan_chains - 1} {
+        lappend bands $band
+        set band {}
+        set band_size 0
+        incr chain
+    }
+    lappend band $unit
+    incr band_size [llength [lindex $unit 2]]
+}
+lappend bands $band
+if {[llength $bands] != $scan_chains} { error "scan stitch: [llength $bands] bands for $scan_chains chains" }
+
+set chain_units {}
+set chain 0
+foreach band $bands {
+    set half [expr {[llength $band] / 2}]
+    set lower [lrange $band 0 [expr {$half - 1}]]
+    set upper [lrange $band $half end]
+    set loop [concat [column_order $lower $width 1] [column_order $upper $width 0]]
+    set ordered [lmap unit $loop { list core [lindex $unit 2] }]
+    # The fabric's units follow the chain's first core unit, so that the chain's ends, which the core
+    # clock times, stay on core flops, and a lockup stage stands at each crossing.
+    if {$chain == 0 && [llength $fabric_units]} {
+        set ordered [concat [lrange $ordered 0 0] [lmap unit $fabric_units { list fabric [lindex $unit 2] }] \
+            [lrange $ordered 1 end]]
+    }
+    lappend chain_units $ordered
+    incr chain
 }
 
 # Nets of a port and of a flop output
@@ -121,22 +167,17 @@ proc lockup {block flop previous} {
 }
 
 # Stitch
-# The scan flop has only QN, so every chain inverts its data from one flop to the next. Chain sizes are
-# even to one flop, and a synchronizer whose stages would be cut moves whole into the earlier chain.
+# The scan flop has only QN, so every chain inverts its data from one flop to the next.
 set chain_file [open $build/scan_chains.txt w]
-set next 0
-set carried 0
 set lockups 0
+set stitched 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bit [lindex $chain_bits $chain]
-    set size [expr {$count / $scan_chains + ($chain < $count % $scan_chains) - $carried}]
-    if {$chain == $scan_chains - 1} { set size $remaining }
     set members {}
     set domain ""
     set previous [port_net $block "$scan_in_ports\[$bit\]"]
-    while {$next < [llength $ordered] && [llength $members] < $size} {
-        lassign [lindex $ordered $next] unit_domain flops
-        incr next
+    foreach unit [lindex $chain_units $chain] {
+        lassign $unit unit_domain flops
         if {$domain ne "" && $domain ne $unit_domain} {
             set lockup_cell [lockup $block $last_flop $previous]
             set previous [output_net $block $lockup_cell Q]
@@ -150,8 +191,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set domain $unit_domain
     }
-    set carried [expr {max(0, [llength $members] - $size)}]
-    incr remaining -[llength $members]
+    incr stitched [llength $members]
 
     # The source ties the scan output low until the chains exist: take the tie and its buffers away.
     set out_port [$block findBTerm "$scan_out_ports\[$bit\]"]
@@ -162,10 +202,41 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     $out_port connect $previous
 
+    lassign [$last_flop getLocation] end_x end_y
     puts $chain_file "chain $chain $scan_in_ports\[$bit\] $scan_out_ports\[$bit\] [llength $members]"
     foreach flop $members { puts $chain_file "  [$flop getName]" }
-    puts "scan stitch: chain $chain on bit $bit, [llength $members] flops"
+    puts [format "scan stitch: chain %d on bit %d, %d flops, last at (%.1f, %.1f)" $chain $bit [llength $members] \
+        [expr {$end_x / double($dbu)}] [expr {$end_y / double($dbu)}]]
 }
 close $chain_file
-if {$next != [llength $ordered]} { error "scan stitch: [expr {[llength $ordered] - $next}] units left unstitched" }
+if {$stitched != $count} { error "scan stitch: [expr {$count - $stitched}] flops left unstitched" }
+
+# Scan hops from the closure registers
+# A closure register's QN also drives its half of the closure, whose nets are kept from repair once their
+# repeaters stand. Where the next flop of its chain stands further off than a hop, the chain leaves the
+# register through a buffer beside it, so that the closure does not carry the chain's wire: a 29 um hop
+# from one of them gave it 158 ps from clock to output at global route (run top-h16).
+set hop_buffers 0
+set chain_file [open $build/scan_chains.txt]
+set previous ""
+foreach line [split [read $chain_file] "\n"] {
+    if {[string match "chain *" $line]} { set previous ""; continue }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set flop [$block findInst $name]
+    if {$previous ne "" && [string match $scan_hop_pattern [$previous getName]]} {
+        lassign [$previous getLocation] from_x from_y
+        lassign [$flop getLocation] to_x to_y
+        set hop [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+        if {$hop > $scan_hop_length} {
+            insert_buffer -buffer_cell $scan_hop_cell -load_pins [get_pins [string map {\\ {}} $name]/SI] \
+                -location [list [expr {$from_x / double($dbu)}] [expr {$from_y / double($dbu)}]] \
+                -buffer_name scan_hop -net_name scan_hop
+            incr hop_buffers
+        }
+    }
+    set previous $flop
+}
+close $chain_file
+puts "scan stitch: $hop_buffers scan hops from closure registers start with a buffer"
 puts "scan stitch: $scan_chains top chains, $lockups lockup stage"

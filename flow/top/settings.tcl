@@ -5,6 +5,8 @@
 # Level
 set top             scilla_vsu
 set sdc             constraints/scilla_vsu_func.sdc
+set shift_sdc       constraints/scilla_vsu_shift.sdc
+set capture_sdc     constraints/scilla_vsu_capture.sdc
 set tile_master     vsu_tile
 
 # Floorplan: regions in um, west to east and south to north
@@ -62,6 +64,9 @@ set scan_in_ports          scan_in
 set scan_out_ports         scan_out
 set scan_chain_limit       1000
 set scan_column_width      5.4
+set scan_hop_pattern       u_ring_closure.*
+set scan_hop_length        5.0
+set scan_hop_cell          BUFx2_ASAP7_75t_R
 set scan_fabric_clock      hclk
 set scan_lockup_cell       DFFLQx4_ASAP7_75t_R
 set scan_sync_stages       {stage_first stage_second}
@@ -104,6 +109,18 @@ set clock_tree_cells     {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t
 set clock_root_cell      BUFx12_ASAP7_75t_SL
 set clock_trunk_step     100.0
 set clock_trunk_layers   M5-M7
+
+# Closure registers clocked early, in ps at the slow corner against the rest of the top's registers
+# Each direction's closure registers take one tile's output and feed the far end's tile. In run top-h14
+# the receiving halves missed by more than the sending halves: by the flow's timing -229 to -300 ps
+# against -137 to -188 (half sums -404 to -458), and in flat timing -43.8 ps into tile 0 and -68.3 ps into
+# tile 7 against +37.4 ps and +77.3 ps out of tiles 7 and 0. Clocked this much early, the two halves of
+# each direction come out about even.
+set closure_clock_early  {u_ring_closure.east_* 35.0 u_ring_closure.west_* 65.0}
+
+# The core registers whose data the fabric's registers take, against which the fabric's tree is balanced
+# in shift mode
+set fabric_partner_pattern u_ahb_regs.read_data_core*
 
 # Port buffers
 # The low threshold keeps nine thousand lane buffers out of the SLVT share. The lane ports' buffers are set
