@@ -96,13 +96,16 @@ module vsu_pass_seq
 
   // Legal operations in flight, counted from acceptance to their last credit,
   // never exceed the depth of the tiles' descriptor queues.
-  // Both outcomes of an acceptance are prepared from registers, so that
-  // issue_valid, which arrives late in the cycle, only selects between them.
+  // An acceptance enters the count one cycle late, through op_accepted, so
+  // that issue_valid, which arrives late in the cycle, reaches only the flow
+  // registers; ops_kept, the count that ready looks at, is the same in every
+  // cycle as if the acceptance had been counted at once. ready_q is low in
+  // the cycle after an acceptance, so no decision waits on the late count.
   logic [3:0] ops_count;
   logic [3:0] ops_kept;
   logic       ready_kept;
 
-  assign ops_kept   = ops_count - {3'd0, b_move && b_illegal} - {3'd0, op_retire};
+  assign ops_kept   = ops_count + {3'd0, op_accepted} - {3'd0, b_move && b_illegal} - {3'd0, op_retire};
   assign ready_kept = !(a_valid && !a_move) && (ops_kept < 4'(MAX_OPS));
 
   always_ff @(posedge clk) begin
@@ -111,7 +114,7 @@ module vsu_pass_seq
       ready_q     <= 1'b0;
       op_accepted <= 1'b0;
     end else begin
-      ops_count   <= accept ? ops_kept + 4'd1 : ops_kept;
+      ops_count   <= ops_kept;
       ready_q     <= ready_kept && !accept;
       op_accepted <= accept;
     end
