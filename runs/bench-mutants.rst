@@ -44,3 +44,20 @@ the clock mux, and two arms of the hazard tracker's completion counter,
 which only inputs outside the lane contract reach. The bench simulates for
 4.0 s over its 12 runs in Verilator; the sign-off bench check takes 55 to
 62 s with its build.
+
+Mutant run on RTL fd97732
+=========================
+
+``signoff run signoff/scilla_vsu.toml --only mutants`` on the RTL of commit
+fd97732 (the sequencer's two timing changes) passed both items in 1,454 s,
+with the same five survivors as the full sign-off run on the RTL of
+d0a4d5a. Three are the survivors of the table above (their line numbers
+moved). Two were not examined in this pass and have no directed test yet:
+
+* ``vsu_spine.sv`` line 147, ``u_spine.g_done[4].stage_reset[2]`` stuck at 1
+  in the completion pipeline's reset;
+* ``vsu_tile_ctrl.sv`` line 129, ``u_tile_1.g_lane_in[0].u_lane_in.rst_n``
+  stuck at 1 in the reset of ``input_valid``.
+
+Both are resets of registers that a reset in mid-traffic would have to
+catch; they are listed here as open weaknesses of the bench.

@@ -57,6 +57,9 @@ top-h12    b1b44c8+    scilla_vsu  final       -333.1    -896,011     -16.0     
 top-h13    b1b44c8+    scilla_vsu  final       -334.2    -801,573     -21.7     15        0            11,415 own
 top-h14    882d4ec     scilla_vsu  final       -317.5    -788,866     -17.6     15        0            11,298 own
 top-h15    6db13fb-    scilla_vsu  final       -319.5    -790,596     -17.8     15        0            11,298 own
+top-h16    48c1624     scilla_vsu  final       -233.2    -696,793     -11.0     33        0            11,294 own
+top-h17    fd97732+    scilla_vsu  global rt.  -372.9    \-           \-        \-        \-           \-
+top-h18    fd97732     scilla_vsu  final       -246.6    -1,030,243   -11.3     22        0            12,353 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,

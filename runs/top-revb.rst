@@ -296,3 +296,113 @@ top-h14 again. The cause of the drop in these rows is open. The rows hold
 the top's densest current, the 9,117 port buffers and their hold buffers,
 on rails 0.018 um wide that reach the M6 straps only through the M5 straps
 every 5.4 um; this was not measured.
+
+8 Issue path, closure skew, fabric tree, scan loops
+===================================================
+
+8.1 Diagnosis on top-h14
+------------------------
+
+* ``issue_valid`` reached the sequencer's stage A through the enables of its
+  60 field registers: an inverter of size 13 and two load buffers took
+  111 ps at SS behind five hold buffers (171 ps), and the capturing
+  registers stood 138 ps ahead of the reference register after derates.
+* The closure registers were the latest registers of the top (625 to
+  652 ps at SS against a mean of 606), so each direction's receiving half
+  lost what its sending half gained: by the flow's timing the receiving
+  halves missed by 229 to 300 ps and the sending ones by 137 to 188 ps.
+* In test the fabric's registers take ``shift_clk0`` over the core's long
+  trunk, yet its tree had been balanced on ``hclk``, which has a short trunk
+  of its own: 16 delay buffers put the fabric 300 ps behind the core
+  registers in test, and the core-to-fabric read data missed hold by
+  158 ps in shift and capture.
+* The top's chains ran one after the other across the row, so the last one
+  ended at the row's east end and its output crossed the die through 70
+  small buffers (``scan_out[91]``, -1,344 ps at SS).
+* Sign-off's IR check found the bottom row's VSS rail under the tiles at
+  30 to 43 mV, against 19 mV on the next rail up. The lane pins on M3 and
+  M5 along the south edge leave that rail 8 via stacks to the M5 straps
+  over 170 um, where the next rail has 31.
+
+8.2 Runs
+--------
+
+* top-h16 (commits f1bf9cc and 48c1624): stage A loads its fields whenever
+  ready is offered; each direction's closure registers hang on a root of
+  their own, asked to lead by 35 and 65 ps (the tree gave 24 and 51); the
+  fabric's tree is balanced in test; the top's chains are loops in bands
+  from the leg's west edge, and a closure register's scan hop longer than
+  5 um leaves through a buffer; the bottom row is taken away. A first
+  placement without the hop buffers gave one closure register 158 ps from
+  clock to output behind a 29 um scan hop.
+* top-h17 (not committed): asked the closure registers to lead by 70 and
+  105 ps. The tree gave 48 and 98 ps, setup on global routes fell to
+  -372.9 ps on the sending half, and hold repair on global routes found
+  5,186 ends and stopped at its buffer limit after 29,600 buffers
+  (RSZ-0060), on the scan hops between the early closure registers and the
+  spine's registers. The leads of top-h16 were kept.
+* top-h18 (commit fd97732): top-h16 with the operation count of the
+  sequencer taking an acceptance one cycle late, so that ``issue_valid``
+  reaches only the flow registers. The closure leads came out at 22.5 and
+  47.4 ps.
+
+=====================  ==============  ==============  ==============
+Figure                 top-h14         top-h16         top-h18
+=====================  ==============  ==============  ==============
+Placed WNS             -110.9 ps       -111.5 ps       -107.4 ps
+Global route WNS       -113.6 ps       -97.1 ps        -97.2 ps
+Overflow (tracks)      15              33              22
+Setup WNS / TNS, SS    -317.5 / -789   -233.2 / -697   -246.6 / -1030
+ (ps / ns)
+Hold WNS, SS / FF      -9.4 / -17.6    0.0 / -11.0     -1.5 / -11.3
+Closure half sums, SS  -403 to -456    -327 to -365    -348 to -420
+Hold buffer area       7.34%           6.22%           13.86%
+SLVT share             28.5%           24.8%           26.5%
+Router violations      0               0               0
+Flat setup, SS         -197.9 ps       -105.0 ps       -37.3 ps
+Worst flat path        issue inputs    issue_valid     a spine stage of
+                                       to the count    group 2; closure
+                                                       -29.5 into tile 7
+=====================  ==============  ==============  ==============
+
+The figures are the flow's timing, which counts crosstalk twice, except the
+flat rows (``sta``, crosstalk once). Top-h18's scripts and RTL are kept.
+Its flat timing at SS improves from -105.0 ps (top-h16) to -37.3 ps on 748
+ends, since the issue inputs no longer bind; the worst end is a descriptor
+stage of the spine's group 2, and the closure's receiving
+halves fall to -25.5 ps into tile 0 and -29.5 ps into tile 7 (top-h14:
+-43.8 and -68.3 ps).
+
+8.3 What top-h18 costs
+----------------------
+
+Hold buffers rose from 702 um2 in top-h16 to 1,713 um2 (13.86% of the cell
+area), 11,899 of them under the tiles on the lane ports (3,103 in top-h14).
+The trees are balanced by delay buffers of 25 ps to the mean of the latest
+tree. In top-h16 the trees of pairs 2 and 3 got none and stood at 653 ps
+against a target of 669 ps; in top-h18 they were padded to 676 ps, and
+their tiles' clock pins came 20 ps later at both corners (376 ps at SS,
+214 ps at FF). The lane ports' budgets count from a register of the top
+that shares no clock cell with the tiles, so the lane inputs' hold at FF
+was padded by that much more, and sign-off's setup at SS moved from the
+lane inputs (-94.9 ps in top-h16) to the lane outputs (-87.8 ps in
+top-h18). The lane ports have no position of the tiles' trees that meets
+both at once on these layouts: the 5% derates on some 600 ps of clock with
+no common cell take about 60 ps from the 35% budgets at each end.
+
+Stage A's fields now load in every cycle that offers ready, so their
+inputs reach the registers through one gate: flat timing finds hold missed
+by up to 31.3 ps at FF on 63 of them (6.8 ps at SS on 4), where the flow's
+own timing gave -7.0 ps, and sign-off gives -10.6 ps at TT. The flow's hold
+repair stopped short of its margin there (RSZ-0064), and the top has no
+ECO stage for the last hold misses.
+
+8.4 Still open
+--------------
+
+* The ring closure: each direction's two halves sum to -348 to -420 ps by
+  the flow's timing, about -60 ps in flat timing.
+* The lane ports, as in 8.3.
+* In shift mode the lane and scan inputs of pairs 1 to 3 still count from
+  ``shift_clk0``'s registers, as no register of the top runs on
+  ``shift_clk1`` to ``shift_clk3``.
