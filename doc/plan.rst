@@ -327,7 +327,8 @@ cell, with its test enable on ``scan_en``.
 The trees behind the muxes are balanced at SS by chains of delay buffers at
 their roots, with two exceptions. Each direction's closure registers hang
 on a root of their own beside their copy's mux and are clocked early, the
-eastbound ones by 35 ps and the westbound ones by 65 ps, so that the
+eastbound ones by 35 ps and the westbound ones by 65 ps as asked (the
+delay buffers' steps of 25 ps gave 22 and 47 ps in run top-h18), so that the
 sending and receiving halves of each direction come out about even (useful
 skew; the figures come from run top-h14's closure report and flat timing).
 The fabric's tree is balanced in test, where it takes ``shift_clk0`` like

@@ -419,3 +419,126 @@ On the final netlists of tile-b8 and top-h15, whose placement and chains
 are top-h14's, ``scripts/check_scan.py`` gives 92 chains of 951 to 954
 flops (0.3% apart, at most 1,000), and ``make scan-shift-unit`` shifts
 through all 92 chains with no mismatch in 1,912 cycles.
+
+10 Fourth full run on top-h14
+=============================
+
+``signoff run signoff/scilla_vsu.toml --record -j 6`` on the committed
+layout of top-h14 (commit d0a4d5a, the tile of tile-b8) ran for 2 hours 6
+minutes and was then stopped by the machine's memory limit: the command's
+own process had grown to 15 GB while a timing run of top-h18, the IR
+script and flat timing ran beside it. Before that it gave the lines below;
+the routing, drc, lvs, macros, parasitics, corners, ir, slack, clocks,
+electrical, sdc, constrained, exceptions, levels and record checks did not
+report, and ``runs/signoff.csv`` has no row for the top.
+
+::
+
+   PASS  lock, size, structure, design, rtl, bench, equiv, coverage, gatesim
+   PASS  mutants      2 of 2 items passed, 1248 s
+   PASS  placement    4 of 4 items passed, 2005 s
+   PASS  crossings    9 of 9 items passed, 2655 s
+   PASS  grid         7 of 7 items passed, 3459 s
+   PASS  power        4 of 4 items passed, 7362 s
+   N/A   antenna      the kit has no antenna rules
+
+A full run of the top has now been stopped four times, three of them by the
+memory limit beside other runs. It needs the machine to itself for four
+hours or more.
+
+11 Top of run top-h18
+=====================
+
+11.1 Own checks
+---------------
+
+On the final netlists of tile-b8 and top-h18 (commit fd97732):
+
+================================  ==========================================
+Check                             Result
+================================  ==========================================
+Flat timing, func, SS             setup -37.3 ps (748 ends, TNS -4.5 ns),
+                                  hold -6.8 ps (4 ends)
+Flat timing, func, FF             setup +137.1 ps, hold -31.3 ps (63 ends,
+                                  TNS -1.4 ns)
+Skew within each tile             13.6 ps at SS, limit 60 ps
+Skew across the unit              104.7 ps, limit 120 ps
+Equivalence, top                  pass (``make equiv-top``)
+Scan chains                       92 chains of 951 to 954 flops, 0.3%
+Scan shift, unit                  92 of 92 chains, no mismatch
+Hold buffer area, top             13.86% (1,713 of 12,353 um2), under 7%
+                                  asked
+SLVT share, top                   26.5%, at most 35%
+================================  ==========================================
+
+The flat hold misses are all the issue fields into the sequencer's stage A
+(``runs/top-revb.rst``, section 8.3). The flat setup's worst end is a
+descriptor stage of the spine's group 2; the closure's receiving halves
+miss by 25.5 ps into tile 0 and 29.5 ps into tile 7. The shift and capture
+modes were not run flat.
+
+11.2 Sign-off timing and electrical
+-----------------------------------
+
+``signoff run signoff/scilla_vsu.toml --only slack,electrical,clocks -j 2``
+on top-h18 took 72 minutes to its slack and electrical results; its clocks
+check was still auditing the functional mode at SS when this pass ended
+and did not report. Electrical passes 19 of 19 items; slack passes 40 of
+54. Its worst slack by mode and corner, in ps:
+
+=========  ======  =========  ========  =============================================
+Mode       Corner  Setup      Hold      Worst path or miss
+=========  ======  =========  ========  =============================================
+func       SS      -87.8      +7.7      lane outputs of tiles 3 to 6 (1,649 of 4,779
+                                        output ends); lane inputs -67.7 (938 ends)
+func       TT      +70.8      -10.6     hold: the issue fields into stage A (42 ends)
+func       FF      +137.4     -22.8     hold: the same (101 ends)
+shift      SS      -1,057.3   -82.4     lane inputs of pair 1; hold ``scan_in[89]``
+                                        into the leg's first flop of its chain
+shift      TT      -912.1     -81.6     the same
+shift      FF      -842.7     -86.1     the same
+capture    SS      -784.2     -82.4     ``scan_en`` into the spine's far stages, over
+                                        a chain of 77 repair buffers; hold as in shift
+capture    TT      +423.2     -81.6
+capture    FF      +1,102.2   -86.1
+=========  ======  =========  ========  =============================================
+
+Against top-h14 (section 9.2): setup at SS in the functional mode moves
+from -207.7 ps on the issue inputs to -87.8 ps on the lane outputs, TT now
+meets (+70.8 ps, was -47.6 ps), and neither ``scan_out[91]`` nor the
+core-to-fabric read data misses any longer. Three misses are new: hold on
+the issue fields at TT and FF, where stage A's fields now load through one
+gate and the flow's hold repair stopped short (``runs/top-revb.rst``,
+section 8.3); hold on ``scan_in[89]``, whose chain now starts on a flop of
+the leg; and ``scan_en`` in capture, whose net the repairs buffered in a
+chain of small buffers 3.6 ns long to the spine's east end, where top-h14
+met with 150 ps to spare. The lane inputs of pair 1 in shift mode still
+count from ``shift_clk0``'s registers.
+
+11.3 IR script
+--------------
+
+``make ir-modes`` ran on tile-b8 and top-h18 at TT and 0.7 V. Each tile
+draws the tile's power in the mode at the vias where the top's M7 straps
+land on its M6 pins. The drops below are at the modes' own power; the
+table's judgement is at 1.25 times it, against 1.25 times the plan's split
+(0.75% for the tile, 2.25% for the top).
+
+==============  ======  ================================  =================
+Level, mode     Rail    Worst at 1 x                      At 1.25 x
+==============  ======  ================================  =================
+tile, workload  VSS     3.43 mV                           0.61%, met
+tile, peak      VDD     1.89 mV                           0.34%, met
+tile, shift     VDD     0.62 mV                           0.11%, met
+top, workload   VDD     31.9 mV, channel of tiles 3, 4    5.70%, exceeded
+top, workload   VDD     23.5 mV at tile 3's connections   4.20%, exceeded
+top, workload   VSS     28.5 mV, same channel             5.09%, exceeded
+top, workload   VSS     21.6 mV at tile 2's connections   3.86%, exceeded
+==============  ======  ================================  =================
+
+The top's peak and shift modes were still solving when this pass ended, so
+the script's table was not written. With the tiles' current spread over
+their connections, the top's grid still drops 19.7 to 23.5 mV at the tiles
+and more in the channels, whose cells have only M5 straps; the grid over
+the tiles and in the channels is short of the plan, not only the sign-off
+command's model.
