@@ -52,12 +52,75 @@ Mutant run on RTL fd97732
 fd97732 (the sequencer's two timing changes) passed both items in 1,454 s,
 with the same five survivors as the full sign-off run on the RTL of
 d0a4d5a. Three are the survivors of the table above (their line numbers
-moved). Two were not examined in this pass and have no directed test yet:
+moved). The other two are lost resets. Neither can change a port under a
+core reset of the length that the specification sets (Scilla-VSU
+interface, section 7), so no test was added for them, and both stay
+survivors for the reasons below.
 
-* ``vsu_spine.sv`` line 147, ``u_spine.g_done[4].stage_reset[2]`` stuck at 1
-  in the completion pipeline's reset;
-* ``vsu_tile_ctrl.sv`` line 129, ``u_tile_1.g_lane_in[0].u_lane_in.rst_n``
-  stuck at 1 in the reset of ``input_valid``.
+==================================================  =================================================
+Survivor                                            Reason no output changes
+==================================================  =================================================
+``vsu_spine.sv`` line 147, ``stage_reset[2]``       tile 4's last completion stage passes on its
+stuck at 1 in ``u_spine.g_done[4].done_pipe``       input for two cycles after its reset, but the
+                                                    tracker reads tile 4 only in its lane check,
+                                                    and its own reset clears that check before the
+                                                    stale value is compared
+``vsu_tile_ctrl.sv`` line 129, reset of             ``input_valid`` can stay high in the first cycle
+``u_tile_1.u_ctrl.input_valid`` lost                of the tile's reset, and every register that
+                                                    reads it is reset in the next cycle
+==================================================  =================================================
 
-Both are resets of registers that a reset in mid-traffic would have to
-catch; they are listed here as open weaknesses of the bench.
+In the first mutant, the last of tile 4's three completion registers takes
+the value of the register before it while the reset is applied, instead of
+clearing. Its output therefore carries up to two completions that the RTL
+drops, in the two cycles after the reset reaches it. The hazard tracker
+counts passes on tile 0's completions alone. It takes tile 4's completion
+and lane error bits only into ``done_seen`` and ``lane_error_seen``, which
+are compared in the next cycle into ``lane_sync_error`` and from there set
+``ERROR.LANE_SYNC``. The tracker's reset passes through three registers
+after the synchronizer and the stage's reset through one, so the tracker
+clears ``done_seen`` and ``lane_sync_error`` before the extra completions
+can be compared. This holds for a reset of any length, and the mutant is
+equal to the RTL at every port. The sign-off command's proof gave no verdict
+within its time limit, which leaves it a survivor.
+
+The second mutant is named after the net
+``u_tile_1.g_lane_in[0].u_lane_in.rst_n``, which is the name that the
+flattened design gives to tile 1's reset. It removes only the reset of
+``input_valid`` in tile 1's control. A descriptor that is in the broadcast's
+tile stage when the reset arrives then keeps ``input_valid`` high for one
+more cycle. The queue count, the pending beat count and the ready registers
+read it, and all of them are reset in that next cycle. Its write goes to
+queue entry 0, which the first descriptor after the reset writes again
+before the count lets it be read. The mutant therefore shows at a port only
+when the tile's reset lasts a single cycle, that is when ``rst_n`` is low
+for one ``clk`` cycle. The specification defines the core reset for at
+least 8 cycles and says nothing of a shorter one, so the bench drives no
+such pulse.
+
+Each mutant was applied by hand to a copy of ``rtl/`` outside the
+repository (COPY below). The bench was built against the copy with the
+simulator of the sign-off bench check, with the RTL files in the order of
+``design.json``, and run from the root of the repository.
+
+::
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+       -Wno-style -Wno-UNOPTFLAT --top-module vsu_tb -o bench -Itb -ICOPY \
+       COPY/vsu_pkg.sv ... COPY/scilla_vsu.sv \
+       tb/models/ICGx1_ASAP7_75t_R.sv tb/vsu_tb_pkg.sv tb/vsu_tb.sv
+   obj_dir/bench +test=reset_core +seed=7 +period_ns=0.68
+
+All 12 runs end in BENCH PASS on both copies, as on the RTL, where they took
+12.8 s together in this pass. A scratch copy of the bench that also writes
+every output port at each edge of ``clk`` and ``hclk`` gave the same trace
+on the RTL and on both mutants over the 27,737 cycles of the core-reset run,
+although the mutated registers differ from the RTL's in 14 and in 6 cycles
+of that run. The same copy, with ``rst_n`` pulsed low for 1, 2 and 8 cycles
+at 40 points of traffic, again gave equal traces, except for the second
+mutant with the pulse of one cycle. There tile 1 alone raises
+``lane_in_ready`` on lanes 8 to 15 in the first cycle that differs.
+
+``signoff run signoff/scilla_vsu.toml --only bench`` on this bench passed
+16 of 16 items in 118 s with its build, and its 12 runs simulated for
+10.0 s.
