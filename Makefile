@@ -91,10 +91,10 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/vsu_tile.toml --early $(TILE_BUILD)/placed.def --out $(CI_OUT)/vsu_tile.early
 	$(SIGNOFF) run signoff/scilla_vsu.toml --early $(TOP_BUILD)/placed.def --out $(CI_OUT)/scilla_vsu.early
 
-# Router violations fail unless signoff/pending lists them for the level
-ROUTER_DRC = test -f $(1)/reports/route_drc.rpt && { test ! -s $(1)/reports/route_drc.rpt \
+# Router violations fail unless signoff/pending lists them for the level; $(3) names the routing stage
+ROUTER_DRC = test -f $(1)/reports/$(3)_drc.rpt && { test ! -s $(1)/reports/$(3)_drc.rpt \
              || grep -q '^$(2)_route_drc ' signoff/pending \
-             || { echo "router DRC violations in $(1)/reports/route_drc.rpt"; exit 1; }; }
+             || { echo "router DRC violations in $(1)/reports/$(3)_drc.rpt"; exit 1; }; }
 
 ci-checks: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_BUILD)/placed.def --start-def $(TILE_BUILD)/scan.def \
@@ -102,12 +102,13 @@ ci-checks: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/placed.def --settings flow/top/settings.tcl \
 	    --lef $(TILE_LEF) --chains $(TOP_BUILD)/scan_chains.txt
 	$(PYTHON) scripts/check_slack.py --stage final vsu_tile=$(TILE_BUILD)/reports/final_summary.rpt
-	$(call ROUTER_DRC,$(TILE_BUILD),vsu_tile)
+	$(call ROUTER_DRC,$(TILE_BUILD),vsu_tile,route)
 	$(PYTHON) scripts/report_skew.py --def $(TILE_BUILD)/final.def
 	$(PYTHON) scripts/check_slack.py --stage placed scilla_vsu=$(TOP_BUILD)/reports/placed_summary.rpt
 	$(PYTHON) scripts/check_slack.py --stage groute scilla_vsu=$(TOP_BUILD)/reports/groute_summary.rpt
 	$(PYTHON) scripts/check_slack.py --stage final scilla_vsu=$(TOP_BUILD)/reports/final_summary.rpt
-	$(call ROUTER_DRC,$(TOP_BUILD),scilla_vsu)
+	$(call ROUTER_DRC,$(TOP_BUILD),scilla_vsu,route)
+	$(call ROUTER_DRC,$(TOP_BUILD),scilla_vsu,eco)
 	$(PYTHON) scripts/check_scan.py tile=$(TILE_BUILD)/scan_chains.txt=8 top=$(TOP_BUILD)/scan_chains.txt=1
 	cmp $(TOP_BUILD)/bumps.toml signoff/scilla_vsu_bumps.toml || { echo "signoff/scilla_vsu_bumps.toml differs from the grid's bump feeds"; exit 1; }
 	$(PYTHON) scripts/check_cells.py --def $(TILE_BUILD)/final.def --name vsu_tile

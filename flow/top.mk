@@ -20,7 +20,7 @@ TOP_SCRIPTS   := flow/top/settings.tcl flow/top/load.tcl flow/common/kit.tcl flo
                  flow/common/scan_swap.tcl flow/common/supply.tcl flow/top/scan_stitch.tcl flow/top/closure_report.tcl
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top groute-top image-top modes-top \
-        cts-top route-top final-top
+        cts-top route-top eco-top final-top
 
 TOP_ENV = BUILD=$(TOP_BUILD) THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_LIB_FAST=$(TILE_LIB_FAST)
 
@@ -56,11 +56,34 @@ $(eval $(call top_stage,groute,flow/top/groute.tcl,$(TOP_BUILD)/placed.odb))
 # Back end at both corners
 # The tree is built on the global-route stage, whose repair on routed wires it keeps. The route stage
 # routes the tree and the repairs anew.
-TOP_CORNER_FILES := flow/common/load_corners.tcl flow/common/report.tcl $(TILE_LIB_FAST)
+TOP_CORNER_FILES := flow/common/load_corners.tcl flow/common/report.tcl flow/top/timing.tcl $(TILE_LIB_FAST)
 
 $(eval $(call top_stage,cts,flow/top/cts.tcl,$(TOP_BUILD)/groute.odb,$(TOP_CORNER_FILES)))
 $(eval $(call top_stage,route,flow/top/route.tcl,$(TOP_BUILD)/cts.odb,$(TOP_CORNER_FILES)))
-$(eval $(call top_stage,final,flow/top/finish.tcl,$(TOP_BUILD)/route.odb,$(TOP_CORNER_FILES)))
+
+# Hold ECO on the routed top
+# Slack by end as sign-off times it, one session a mode and corner, then the edit on the routed database.
+ECO_SESSIONS := func_SS shift_SS capture_SS func_FF shift_FF capture_FF
+ECO_FILES    := flow/top/eco_measure.tcl $(TOP_CORNER_FILES)
+
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
+	$(call stamp,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/route.v flow/top/eco.tcl $(ECO_FILES) \
+	    $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_LIB) $(TOP_SDC_FILES) $(TOOL_FILES_TOP),$(TOP_PARAMS))
+
+$(TOP_BUILD)/eco/slack_%.tsv: $(TOP_BUILD)/eco.inputs
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/eco
+	rm -f $@
+	BUILD=$(TOP_BUILD) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	TILE_LIB=$(if $(filter SS,$(word 2,$(subst _, ,$*))),$(TILE_LIB),$(TILE_LIB_FAST)) \
+	$(STA) -no_splash -threads $(THREADS) -exit flow/top/eco_measure.tcl > $(TOP_BUILD)/logs/eco_$*.log 2>&1 \
+	|| { tail -20 $(TOP_BUILD)/logs/eco_$*.log; exit 1; }
+	test -s $@
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs $(ECO_SESSIONS:%=$(TOP_BUILD)/eco/slack_%.tsv)
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_ENV) $(RUN_LAYOUT) flow/top/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/eco.log; exit 1; }
+
+$(eval $(call top_stage,final,flow/top/finish.tcl,$(TOP_BUILD)/eco.odb,$(TOP_CORNER_FILES)))
 
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 pdn-top:       $(TOP_BUILD)/pdn.odb
@@ -69,6 +92,7 @@ place-top:     $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
 groute-top:    $(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute_congestion.png
 cts-top:       $(TOP_BUILD)/cts.odb
 route-top:     $(TOP_BUILD)/route.odb
+eco-top:       $(TOP_BUILD)/eco.odb
 final-top:     $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb

@@ -7,6 +7,7 @@ set stage_input groute
 set stage cts
 source flow/common/load_corners.tcl
 source flow/common/report.tcl
+source flow/top/timing.tcl
 
 # Tile views by corner
 # Each view holds the tile's own tree as its clock tree path, so the top's registers are balanced
@@ -225,11 +226,14 @@ dict for {net arrival} $arrivals {
 puts "cts: [llength $delay_chain] delay buffers, tile insertion $tile_insertion ps"
 detailed_placement
 
+# Scan enable tree, ahead of repair
+build_enable_tree $scan_enable_port
+detailed_placement
+estimate_parasitics -placement
+
 # Constraints behind the tree
-# Port budgets now count from the mean arrival of the tree at the registers.
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-flow_hook constraints
+# Port budgets now count from the mean arrival of the tree at the registers, on placement estimates.
+constraints_on_wires
 
 # Repair at the slow and fast corners
 # Setup only, as in the tile: hold padding laid here on placement estimates took 11,700 buffers, left
@@ -243,9 +247,9 @@ detailed_placement
 source flow/common/supply.tcl
 check_placement
 
-# Scan enable tree
-# The enable is free in the flow, so repair buffers it like any other net. A port that still drives
-# every scan flop alone would leave shift mode far beyond its slew limit.
+# Scan enable tree, as repair left it
+# The enable is free in the flow, so repair may add repeaters on the tree's long wires. A port that still
+# drives every scan flop alone would leave shift mode far beyond its slew limit.
 set enable_net  [[$block findBTerm $scan_enable_port] getNet]
 set enable_todo [list $enable_net]
 set enable_buffers 0

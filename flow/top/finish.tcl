@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 
 source flow/top/settings.tcl
-set stage_input route
+set stage_input eco
 set stage final
 set ::clock_tree_built 1
 source flow/common/load_corners.tcl
 source flow/common/report.tcl
 source flow/top/closure_report.tcl
+source flow/top/timing.tcl
 
 # Tile views by corner
 read_liberty -corner slow $::env(TILE_LIB)
@@ -43,6 +44,7 @@ extract_parasitics -allow_connection_faults
 write_spef $build/final.spef
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
+constraints_on_wires
 
 # Timing at both corners
 stage_report final

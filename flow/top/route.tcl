@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source flow/common/load_corners.tcl
 source flow/common/report.tcl
 source flow/top/closure_report.tcl
+source flow/top/timing.tcl
 
 # Tile views by corner
 read_liberty -corner slow $::env(TILE_LIB)
@@ -51,8 +52,10 @@ foreach {layers adjustment} $groute_layer_adjustments {
 global_route -allow_congestion -verbose -congestion_report_file $reports/route_congestion.rpt
 
 # Repair on global routes
-# Hold keeps 3 ps in hand at the fast corner, as in the tile.
+# Hold keeps 3 ps in hand at the fast corner, as in the tile. The port budgets' reference register is
+# looked up again on the global routes.
 estimate_parasitics -global_routing
+constraints_on_wires
 repair_design
 flow_hook repair
 repair_timing -setup
@@ -100,9 +103,12 @@ set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
 close $drc_file
 puts "route: $violations router violations"
 
-# Reports on extracted wires
+# Reports on extracted wires, and the netlist and wires that the ECO's timing reads
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+write_spef $build/route.spef
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/route.v
+constraints_on_wires
 stage_report route
 closure_report $reports/route_closure.rpt slow
 flow_hook route
