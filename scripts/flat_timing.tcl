@@ -93,38 +93,41 @@ if {$level ne "tile"} {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-# The constraints are read before the parasitics, because their set_load on the ports is only timed right
-# when the SPEF is read after it. The budgets' reference register is chosen then, and its arrival is
-# taken with the wires.
-progress linked
-set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} { fail "cannot read $sdc: $message" }
-set_propagated_clock [all_clocks]
-progress "constraints read"
-
-# ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules, so one SPEF a level serves both corners. TOP_SPEF=none leaves the
 # top's wires unannotated, for a top that has no layout yet.
 set top_spef none
 if {$level ne "tile"} { set top_spef [setting TOP_SPEF none] }
-if {$top_spef ne "none"} {
-    if {![file readable $top_spef]} { fail "TOP_SPEF: cannot read $top_spef" }
-    if {[catch {read_spef $top_spef} message]} { fail "cannot read $top_spef: $message" }
-}
-if {$level eq "flat"} {
-    foreach tile $tiles {
-        if {[catch {read_spef -path $tile $tile_spef} message]} { fail "cannot read $tile_spef for $tile: $message" }
+if {$top_spef ne "none" && ![file readable $top_spef]} { fail "TOP_SPEF: cannot read $top_spef" }
+
+proc read_wires {} {
+    global level top_spef tiles tile_spef
+    if {$top_spef ne "none"} {
+        if {[catch {read_spef $top_spef} message]} { fail "cannot read $top_spef: $message" }
+    }
+    if {$level eq "flat"} {
+        foreach tile $tiles {
+            if {[catch {read_spef -path $tile $tile_spef} message]} { fail "cannot read $tile_spef for $tile: $message" }
+        }
+    }
+    if {$level eq "tile"} {
+        if {[catch {read_spef $tile_spef} message]} { fail "cannot read $tile_spef: $message" }
     }
 }
-if {$level eq "tile"} {
-    if {[catch {read_spef $tile_spef} message]} { fail "cannot read $tile_spef: $message" }
-}
+
+# The budgets' reference register is chosen when the constraints are read, from the clock arrivals at
+# hand, so the wires are read first. Chosen before them, it left the lane inputs of run top-h19 44 ps
+# worse at SS than a reference chosen on the wires. The wires are read again after the constraints, whose
+# set_load on the ports is only timed right on wires read after it.
+progress linked
+read_wires
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} { fail "cannot read $sdc: $message" }
+set_propagated_clock [all_clocks]
+progress "constraints read"
+read_wires
 
 progress "parasitics read"
 
