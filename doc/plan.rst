@@ -261,6 +261,15 @@ AHB-Lite    45%       900 ps    fabric interconnect ahead of the slave
 Scan        40%       2 ns      tester skew and pad delay at 200 MHz
 ==========  ========  ========  ==================================================
 
+Behind the tree each budget counts from the register nearest the mean clock
+arrival of its clock, which the constraints look up when they are read. The
+flow reads them again once a stage's wires are estimated or extracted, since
+a lookup on the bare tree took a register 35 to 40 ps from the mean. The
+routed top then passes a hold ECO that is timed as sign-off times it, one
+mode and corner a session: it takes out hold buffers where setup at SS
+misses and hold at FF keeps 4 ps, and puts buffers in where hold misses and
+setup has room.
+
 6.2 Tile boundary
 -----------------
 
@@ -376,6 +385,12 @@ Every scan port is on the leg's west edge, so each of the top's chains is a
 loop that starts and ends there: the top's flops are cut into one band a
 chain by height, and a chain runs east through the lower half of its band
 and back west through the upper half.
+
+``scan_en`` has a buffer tree of its own in the top, built in the clock tree
+stage from the sinks up. Groups of at most 24 scan pins, split across the
+longer side of their box, each get a buffer at their centre. These buffers
+are grouped in the same way, at most ten a group, level by level, until the
+port drives no more than ten.
 
 8 Floorplan
 ===========

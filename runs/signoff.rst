@@ -542,3 +542,47 @@ their connections, the top's grid still drops 19.7 to 23.5 mV at the tiles
 and more in the channels, whose cells have only M5 straps; the grid over
 the tiles and in the channels is short of the plan, not only the sign-off
 command's model.
+
+12 Top of run top-h19
+=====================
+
+On the final netlists of tile-b8 and top-h19 (commit bfed9ad), with the flat
+and view sessions choosing the budgets' reference on the wires:
+
+================================  ==========================================
+Check                             Result
+================================  ==========================================
+Flat timing, func, SS             setup -95.6 ps (623 ends, TNS -5.8 ns),
+                                  hold +12.8 ps
+Flat timing, func, FF             setup +123.5 ps, hold -6.8 ps (86 ends)
+View timing, func, SS             setup -120.0 ps (1,504 ends), hold
+                                  +20.3 ps
+View timing, func, FF             setup +107.3 ps, hold +2.7 ps
+View timing, capture, SS and FF   setup +408.5 ps, hold -24.6 ps (62 ends)
+View timing, shift, SS and FF     setup -1,081.9 ps (1,040 ends), hold
+                                  -24.6 ps (60 ends)
+Skew within each tile             13.6 ps at SS, limit 60 ps
+Skew across the unit              99.9 ps, limit 120 ps
+Equivalence, top                  pass (``make equiv-top``)
+Scan chains                       92 chains of 951 to 954 flops, 0.3%
+Scan shift, unit                  92 of 92 chains, no mismatch
+Hold buffer area, top             8.08% (927 of 11,480 um2), under 7%
+                                  asked
+SLVT share, top                   24.0%, at most 35%
+================================  ==========================================
+
+The flat setup's worst ends are ``issue_valid`` into the sequencer's ready
+and valid registers (-95.6 and -70.9 ps) and the issue fields into stage A
+(-30 to -43 ps), behind the hold buffers that shift and capture need. The
+lane inputs miss by 14.5 to 33.5 ps in flat timing and by 58.9 to 94.3 ps
+in the view sessions, whose tile view asks 165 to 174 ps of setup on
+``lane_in_valid``. The lane outputs meet in both. Flat hold at FF misses by
+up to 6.8 ps on the third input entry of lane 3 in tiles 4 to 7, where the
+views, as sign-off reads the tiles, leave 4.8 to 7.1 ps: the ECO keeps 4 ps
+by the views, and the flat netlist reads those inputs 7 to 12 ps faster.
+
+The figures of section 11.1 for top-h18 counted from a reference register
+chosen on the bare tree, and are not comparable. On top-h18 with the
+reference chosen on the wires, the view sessions give -79.1 ps at SS (2,596
+ends) and -21.8 ps of hold at FF (60 ends). TT and the shift and capture
+modes of flat timing were not run on top-h19, nor any sign-off check.

@@ -406,3 +406,103 @@ ECO stage for the last hold misses.
 * In shift mode the lane and scan inputs of pairs 1 to 3 still count from
   ``shift_clk0``'s registers, as no register of the top runs on
   ``shift_clk1`` to ``shift_clk3``.
+
+9 Port budgets on the wires, scan enable tree, hold ECO
+=======================================================
+
+9.1 Diagnosis on top-h18
+------------------------
+
+* The port budgets count from the register nearest the mean clock arrival,
+  which the SDC looks up when it is read. Each stage after the tree read it
+  once before its wires were estimated, so the route stage's repairs
+  counted from ``u_spine.tile_desc[667]``, 40.4 ps after the mean at SS and
+  34.5 ps after it at FF, where a register of the spine's group 1 lies
+  within 6.4 ps of the mean at both corners. The hold repair on global
+  routes therefore put four buffers behind each of about 2,400 lane outputs
+  (9,654 of its 20,171 hold buffers), and sign-off found those outputs
+  87.8 ps short of setup at SS with 80 to 113 ps of hold in hand at FF.
+  The same late reference left the issue fields 22.8 ps short of hold.
+* The project's flat and view sessions read the constraints before the
+  SPEF as well. Their port figures counted from a reference chosen on the
+  bare tree.
+* Repair alone buffered ``scan_en``, as a chain of 77 small buffers along
+  the spine, and capture mode missed setup there by 784 ps.
+
+9.2 Changes
+-----------
+
+* Each stage after the tree reads the constraints again once its wires are
+  estimated or extracted (``flow/top/timing.tcl``).
+* The clock tree stage gives the scan enable a tree of its own, built from
+  the sinks up: 256 leaf buffers of at most 24 pins each, then 32 and 4
+  larger ones, to 3,823 pins. Repair then added repeaters on the upper
+  levels' long wires, 351 buffers in all (largest fanout 15).
+* A hold ECO stage follows routing (``flow/top/eco.tcl``). Six sessions of
+  OpenSTA time the routed top as sign-off does, in each mode at SS and FF,
+  with the constraints read on the extracted wires. The edit then takes out
+  hold buffers ahead of ends that miss setup at SS, where the end's hold
+  slack at FF, the least over the modes, keeps 4 ps, and puts buffers in
+  ahead of ends that miss hold where setup at SS covers them. It routes the
+  12,232 changed nets again.
+* The flat and view sessions read the wires, then the constraints, then
+  the wires again.
+
+9.3 Run top-h19
+---------------
+
+Run top-h19 starts from top-h18's global route. The route stage, reading
+the budgets on its wires, now padded the tiles' inputs instead: 12,339 hold
+buffers stood on them and 182 on the lane outputs. The ECO took out 7,815 and
+put in 2,780, and 63 ends kept their hold miss for want of setup slack.
+
+The table gives the flow's timing and the view sessions (``sta`` on the
+top's final netlist and SPEF with the tiles' views, the reference chosen
+on the wires) of both runs.
+
+===============================  ==================  ==================
+Figure                           top-h18             top-h19
+===============================  ==================  ==================
+Flow, setup WNS / TNS at SS      -246.6 ps / -1,030  -247.2 ps / -722
+ (ns)
+Flow, hold WNS at FF             -11.3 ps            -8.8 ps
+View, func setup at SS           -79.1 ps, 2,596     -120.0 ps, 1,504
+                                 ends                ends
+View, lane outputs at SS         -57.2 to -79.1 ps   +1.6 to +37.1 ps
+View, lane inputs at SS          -56.8 to -77.6 ps   -58.9 to -94.3 ps
+View, func hold at FF            -21.8 ps, 60 ends   +2.7 ps
+View, capture setup at SS        \-                  +408.5 ps
+View, shift and capture hold FF  \-                  -24.6 ps, 62 ends
+View, shift setup at SS          \-                  -1,081.9 ps
+Hold buffer area                 13.86%              8.08%
+Cells (no fill or taps)          76,766              68,440
+SLVT share                       26.5%               24.0%
+Router violations                0                   0
+===============================  ==================  ==================
+
+Top-h18's test modes were not run in the view sessions; sign-off gave it
+-784 ps in capture and -1,057 ps in shift at SS (``runs/signoff.rst``,
+section 11.2).
+
+9.4 Still open
+--------------
+
+* The worst end of top-h19 at SS is ``u_pass_seq.ready_q``, -120.0 ps from
+  ``issue_valid`` behind four hold buffers (165 ps). Those buffers hold the
+  issue inputs in shift and capture, where the sequencer's registers stand
+  later against ``shift_clk0``'s mean arrival than against ``clk``'s in the
+  functional mode: with them, hold there is +1.4 ps, against +58.0 ps in the
+  functional mode. The 62 issue fields that miss hold by up to 24.6 ps in
+  shift and capture have no setup slack at SS for a buffer (-36.6 ps on
+  ``a_vl[5]``).
+* The lane inputs have no window at the top. The tile's view asks for
+  165 to 174 ps of setup at SS on ``lane_in_valid``, which enables the
+  input buffer's clock gate, and the inputs of tiles 4 to 7 keep
+  only 4.8 to 7.1 ps of hold at FF. Each hold buffer there buys about 13 ps
+  at FF for 30 to 40 ps at SS, so the top cannot meet both; the input path
+  inside the tile must be shortened.
+* The ring closure by the ECO's timing of the routed top: the west
+  direction's sending half has +19.3 ps and its receiving half -49.4 ps,
+  the east direction's +29.9 ps and -33.5 ps.
+* In shift mode the lane inputs of pair 1 still count from ``shift_clk0``'s
+  registers (-1,081.9 ps).
