@@ -32,7 +32,7 @@ set eco_bound {SS 400.0 FF 100.0}
 set hold_slack  {}
 set setup_slack {}
 set buffer_delay {}
-foreach file [glob $build/eco/slack_*.tsv] {
+foreach file [lsort [glob $build/eco/slack_*.tsv]] {
     set corner [lindex [split [file rootname [file tail $file]] _] end]
     set channel [open $file]
     foreach line [split [read $channel] "\n"] {
