@@ -506,3 +506,31 @@ section 11.2).
   the east direction's +29.9 ps and -33.5 ps.
 * In shift mode the lane inputs of pair 1 still count from ``shift_clk0``'s
   registers (-1,081.9 ps).
+
+9.5 Core trees balanced in test (run top-h20, taken back)
+---------------------------------------------------------
+
+In capture at FF the sequencer's registers stood 62 ps after the mean
+arrival of ``shift_clk0``'s registers, against 1 ps after ``clk``'s in the
+functional mode: in test the leg's core mux takes ``shift_clk0`` over three
+more trunk buffers than the copies beside the tile pairs. Run top-h20 put
+two delay buffers on the shift input of every core mux that takes
+``shift_clk0``, the copies and pair 0's mux, which brought their registers
+within 15 ps of the leg's in test by the tree stage's estimate (42 to
+56 ps before). On the routed top it did not pay:
+
+=================================  ==============  ==============
+Figure                             top-h19         top-h20
+=================================  ==============  ==============
+Func setup at SS, views            -120.0 ps       -144.3 ps
+Issue field hold, capture, FF      -24.6 ps        -23.1 ps
+Capture hold at FF, views          -24.6 ps        -61.0 ps
+Hold buffer area                   8.08%           9.64%
+=================================  ==============  ==============
+
+Pair 0's tiles, later in test, now took hold buffers on their lane inputs
+and on the ring inputs from tile 2, which runs on ``shift_clk1``: the lane
+inputs of tiles 0 and 1 fell to -144.3 ps at SS, and tile 1's ring inputs
+missed hold by 61.0 ps in capture. The issue fields gained 1.5 ps only.
+The change was taken back. Balancing in test has to move the four pairs'
+clocks together, not only ``shift_clk0``'s.
