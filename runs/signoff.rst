@@ -586,3 +586,106 @@ chosen on the bare tree, and are not comparable. On top-h18 with the
 reference chosen on the wires, the view sessions give -79.1 ps at SS (2,596
 ends) and -21.8 ps of hold at FF (60 ends). TT and the shift and capture
 modes of flat timing were not run on top-h19, nor any sign-off check.
+
+13 Full run on top-h18, and sign-off's timing of top-h19
+========================================================
+
+13.1 Full run on top-h18
+------------------------
+
+``signoff run signoff/scilla_vsu.toml --record -j 3`` on the layout of
+top-h18 (commit fd97732, the tile of tile-b8) ran to its end in 22,605 s
+(6 hours 17 minutes), the first full run of the top to do so. It wrote the
+top's 16 figures into ``runs/signoff.csv`` and ended in SIGNOFF FAIL with 26
+checks passed. Four checks failed:
+
+* slack and ir, the two misses listed in ``signoff/pending``
+  (``scilla_vsu:slack`` with section 11.2's figures, and ``scilla_vsu:ir``);
+* levels, which needs the tile's own run to say PASS on the same GDS and
+  RTL and found none beside the top's;
+* record, which had no earlier figures of the top to compare with.
+
+The ir check failed both items after 14,344 s:
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.10 % (at most 1.8), 35.7 mV at u_tile_3
+           fail drop/VSS: 4.76 % (at most 1.8), 33.3 mV at u_tile_1
+
+Against top-h14 (section 9.3) the bottom row's VSS rail, which top-h18 takes
+away, no longer decides the VSS figure: both rails now peak at a tile's
+midline node, where the command draws the tile's current. The drc check
+passed, after 17,100 s. Of the figures written, setup slack (-1,057.3 ps)
+and hold slack (-86.1 ps) are shift mode's misses of section 11.2, and the
+power at the workload is 357.2 mW.
+
+13.2 Sign-off's timing of top-h19
+---------------------------------
+
+``signoff run signoff/scilla_vsu.toml --only slack,electrical`` on top-h19
+(commit bfed9ad) passed electrical (19 of 19 items) and failed slack. Its
+worst figures, in ps:
+
+=========  ======  =========  ========  =============================================
+Mode       Corner  Setup      Hold      Worst path or miss
+=========  ======  =========  ========  =============================================
+func       SS      -118.3     \-        ``issue_valid`` into the sequencer's ready
+                                        register (1,136 of 22,772 ends, with the
+                                        issue fields and the lane inputs, worst
+                                        -86.1 on ``lane_in_valid[1]``); lane outputs
+                                        -4.1 on 2 ends of tile 7
+func       FF      \-         -0.005    1 end
+shift      SS      -1,073     \-        lane inputs of pair 1
+shift      FF      \-         -28.2     ``scan_in[29]`` into tile 2 (61 ends)
+capture    FF      \-         -28.2     the same (80 ends); output hold -6.9 on
+                                        2 ends
+=========  ======  =========  ========  =============================================
+
+Against top-h18 the lane outputs move from -87.8 ps to -4.1 ps, and hold at
+FF in the functional mode from -22.8 ps to -0.005 ps. The issue path and
+the lane inputs now decide setup. A dash marks a figure that this record
+does not keep.
+
+13.3 The issue and lane inputs, read off the paths
+--------------------------------------------------
+
+``issue_valid`` reaches the sequencer's ready register through four hold
+buffers of about 40 ps each. They were added for shift and capture, where
+the leg's test clock arrives 62 ps after the mean of ``shift_clk0``'s
+registers, and cost the functional mode the same 160 ps; the input's
+external delay of 340 ps counts from the budgets' reference, whose clock
+arrives at 598 ps.
+
+The lane inputs count from a reference register too. An OpenSTA session
+on top-h19's final netlist and SPEF with the tiles' views gave these
+clock arrivals at SS, in ps:
+
+================================  =============
+Registers                         Mean arrival
+================================  =============
+All 3,767 of the top              562.5
+The spine (1,827; 521 to 620)     576.0
+Closure, east                     549.4
+Closure, west                     560.2
+Sequencer, hazard, AHB-Lite       540.6
+Tile clock pins                   337.5
+================================  =============
+
+With the tiles' insertion of 204 ps, the tiles' registers sit at about
+541 ps, so the reference, one of the closure's registers near the mean,
+is some 22 ps later than the registers that launch into and capture from
+the tiles. Its clock path shares only the trunk, to about 150 ps, with the
+tiles', so the 5% OCV derates take some 50 ps more on about 500 ps of
+unshared tree. The tile's view then asks 158 to 177 ps of setup on
+``lane_in_valid`` (107 to 134 ps on ``lane_in_data``): inside the tile the
+path runs through the input buffer, a NAND and OR, a rebuffer of fanout 32
+(47 ps), an AO32 (70 ps) and two hold buffers (60 ps) to the input entry,
+with +84 ps of slack against the tile's budget of 35% of the period from
+outside. The hold buffers come from the tile's minimum input delay of 0.
+
+The fix that these paths call for is a larger outside share for the tile's
+lane inputs (about 55%, which holds the top's buffer, wire and OCV of some
+137 ps) with a shorter path inside the tile, whose hold buffers a realistic
+minimum input delay would take away. That is a new layout of the tile and
+of the top, which this pass did not make.
