@@ -490,7 +490,16 @@ and scan pins.
 
 Tiles route on M1 to M6 and the top on M1 to M7. Each tile has its own grid
 up to M6. The top's grid rises through M7 to M8 and M9, fed from a bump
-array at 50 um pitch. The static IR target of 3% at 1.25 times each mode's
+array at 50 um pitch: each rail's bumps stand in columns 50 um apart, the
+two rails' columns 25 um apart, in rows 50 um apart, and each bump's pad,
+16 um wide, lands on the M9 straps of its rail beneath it. M8 and M9 carry
+no signal and are dense meshes of 1.6 um straps, a pair every 5.556 um
+(nine to a bump pitch). M7 runs at a pair every 10.8 um in the spine and
+the leg, where the top also routes signals on it, and every 2.7 um over
+the tiles, which take their supply from their M6 straps through it. A
+sparser grid, M8 at 25 um and M9 at 50 um, left the top's drop at 5.1% in
+sign-off's IR check (run top-h18), most of it on runs of up to 25 um along
+single M8 and M9 straps. The static IR target of 3% at 1.25 times each mode's
 peak is split as 2.4% at the peak itself, 0.6% for the tile and 1.8% for the
 top, since the drops of the two levels add.
 

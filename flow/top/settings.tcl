@@ -35,6 +35,9 @@ set routing_layers        M1-M7
 set routing_signal_layers M2-M7
 
 # Power grid
+# M1 to M6 as in the tiles. M7 at 10.8 um in the spine and the leg, where it carries signals too, and at
+# 2.7 um over the tiles, which take their supply from it; M8 and M9 a strap pair every 5.556 um, nine to a
+# bump pitch. The bumps' pads, 16 um wide, feed the M9 straps under them at three points each.
 set grid_rail_width      0.018
 set grid_m5_width        0.120
 set grid_m5_spacing      0.072
@@ -47,14 +50,22 @@ set grid_m6_offset       0.513
 set grid_m7_width        0.544
 set grid_m7_pitch        10.800
 set grid_m7_offset       2.000
+set grid_m7_tile_pitch   2.700
+set grid_m7_tile_offset  1.000
 set grid_m8_width        1.600
+set grid_m8_pitch        5.556
+set grid_m8_offset       1.000
 set grid_m9_width        1.600
+set grid_m9_pitch        5.556
+set grid_m9_offset       1.388
 set grid_m6_m7_cut_pitch 0.078
 set grid_m8_m9_cut_pitch 0.114
 set grid_m8_resistance   8.4e-3
 set grid_m9_resistance   8.9e-3
 set bump_pitch           50.0
 set bump_feed_offsets    {-6.0 0.0 6.0}
+set bump_first_x         12.5
+set bump_pad             16.0
 
 # Scan
 # The top's chains are the highest scan port bits. The fabric's registers run on their own clock tree in
