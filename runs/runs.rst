@@ -62,6 +62,7 @@ top-h17    fd97732+    scilla_vsu  global rt.  -372.9    \-           \-        
 top-h18    fd97732     scilla_vsu  final       -246.6    -1,030,243   -11.3     22        0            12,353 own
 top-h19    bfed9ad     scilla_vsu  final       -247.2    -721,500     -8.8      22        0            11,480 own
 top-h20    f1e159d+    scilla_vsu  final       -248.5    -859,905     -8.3      22        0            11,672 own
+top-h21    c1aaf58     scilla_vsu  final       -235.2    -815,636     -16.8     49        0            11,468 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
