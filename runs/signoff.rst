@@ -689,3 +689,108 @@ lane inputs (about 55%, which holds the top's buffer, wire and OCV of some
 137 ps) with a shorter path inside the tile, whose hold buffers a realistic
 minimum input delay would take away. That is a new layout of the tile and
 of the top, which this pass did not make.
+
+14 Tile again, and the top of run top-h21
+=========================================
+
+14.1 Tile
+---------
+
+The tile, rebuilt from the committed files on a new machine at eight
+threads, gave tile-b8's flow figures (-35.2 ps setup and -2.5 ps hold by
+the flow's timing). ``signoff run signoff/vsu_tile.toml --record -j 6`` on
+it ran in 6,005 s and ended as in section 8, with the same figures::
+
+   PASS  lock, placement, size, design, structure, grid, lvs, equiv,
+         crossings, rtl, coverage, bench, parasitics, electrical, slack,
+         corners, routing, power, gatesim, drc, mutants, ir, exceptions,
+         clocks, constrained, sdc
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.014698 hold_slack_ns=0.00261 power_mw=39.77
+   SIGNOFF PASS vsu_tile: 26 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, goals, faults, record
+
+Its report stands under ``build/signoff/vsu_tile``, where the top's levels
+check reads it.
+
+14.2 Own checks on top-h21
+--------------------------
+
+On the final netlists of the tile and of top-h21 (commit c1aaf58), the
+functional mode only:
+
+================================  ==========================================
+Check                             Result
+================================  ==========================================
+Flat timing, func, SS             setup -50.8 ps (843 ends, TNS -7.4 ns),
+                                  hold +12.8 ps
+Flat timing, func, FF             setup +149.8 ps, hold -5.8 ps (TNS
+                                  -30.9 ps)
+View timing, func, SS             setup -98.9 ps (1,378 ends), hold
+                                  +22.2 ps
+View timing, func, FF             setup +124.7 ps, hold +2.4 ps
+Skew within each tile             13.6 ps at SS, limit 60 ps
+Skew across the unit              102.1 ps at SS, limit 120 ps
+Hold buffer area, top             7.35% (843 of 11,468 um2), under 7%
+SLVT share, top                   25.4%, at most 35%
+================================  ==========================================
+
+The view session's worst ends are now the lane inputs, ``lane_in_valid``
+of tiles 0, 1 and 4 at -91.7 to -98.9 ps (top-h19: -120.0 ps on
+``issue_valid``). Flat timing's worst are the sequencer's ``c_lo`` and the
+hazard tracker's ``done_seen`` registers (-48.3 to -50.8 ps), then paths into
+tile 1's control (-45.8 ps); top-h19 gave -95.6 ps on ``issue_valid``. The shift and capture
+modes were not run on top-h21, in either session kind.
+
+The IR script (``make ir-modes``) was started on top-h21 and stopped:
+with the denser grid the top's workload solve had run 50 minutes without
+ending beside the sign-off runs, and was stopped so that sign-off's drc and
+lvs could run. Its figures remain those of top-h18 (section 11.3).
+
+14.3 Sign-off on top-h21
+------------------------
+
+Two runs on top-h21 (commit c1aaf58), each in its own folder:
+``signoff run signoff/scilla_vsu.toml --only ir,grid,slack,electrical -j 3``
+and ``--only drc,lvs,routing -j 2``. The second run was first stopped by
+the machine's memory limit before it reported, and was started again. When
+this record was written they had given:
+
+::
+
+   PASS  grid         7 of 7 items passed, 3616 s
+   FAIL  ir           2 of 3 items passed, 11225 s
+           fail pending/*: nothing fails under the pending row scilla_vsu:ir: remove the row
+           note: static, with ideal supplies: VDD at the 768 points of power.sources;
+                 VSS at the 729 points of power.sources
+   PASS  lvs          7 of 7 items passed, 2389 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the
+                 cells' pins, and no device was extracted
+
+Both drop items of the ir check pass; its only failing item is the stale
+pending row, which is now removed. The solver's own report gives the worst
+node of each rail at 1.60% on VDD (11.2 mV) and 1.62% on VSS (11.3 mV),
+against 1.8% (5.10% and 4.76% on top-h18). The check's judged figure, the
+worst at a cell that draws current, is no higher than these; the run's
+report, which gives it, had not been written.
+
+The slack check's timing reports were written for the functional and
+shift modes and for capture at SS and TT; it had not reported. From those
+reports, in ps:
+
+=========  ======  =========  ========  =============================================
+Mode       Corner  Setup      Hold      Worst path or miss
+=========  ======  =========  ========  =============================================
+func       SS      -85.4      +16.1     ``lane_in_valid[32]`` into tile 4; lanes 0, 8,
+                                        48 and 55 within 3 ps
+func       TT      +59.5      +10.5
+func       FF      +132.8     +2.6
+shift      SS      -1,068.2   +22.2     lane inputs of pair 1
+shift      FF      -843.7     -35.4     hold: ``issue_vl[7]`` and the issue fields
+=========  ======  =========  ========  =============================================
+
+Against top-h19 (section 13.2) the issue path no longer decides setup at SS,
+and hold at FF in the functional mode now meets. The electrical, drc and
+routing checks and the capture mode's figures had not reported when this
+pass ended; drc's windows (531 cut from the GDS) were being read. The
+verdicts of these two runs are for the next record.

@@ -534,3 +534,70 @@ inputs of tiles 0 and 1 fell to -144.3 ps at SS, and tile 1's ring inputs
 missed hold by 61.0 ps in capture. The issue fields gained 1.5 ps only.
 The change was taken back. Balancing in test has to move the four pairs'
 clocks together, not only ``shift_clk0``'s.
+
+10 Top grid (run top-h21)
+=========================
+
+10.1 Diagnosis
+--------------
+
+Sign-off's IR check of top-h18 read 5.10% on VDD (35.7 mV at tile 3) and
+4.76% on VSS (33.3 mV at tile 1) against 1.8% (``runs/signoff.rst``,
+section 13.1). The check draws each tile's current, 39.8 mW or 57 mA, at
+one node on each of the tile's M6 supply straps, on the tile's midline, and
+feeds each rail at three points of an M9 strap under each bump. From the
+midline the current had three runs to make: along M6 to the nearest M7
+strap (at most 5.4 um), along M7 to the nearest M8 strap of its rail (at
+most 12.5 um), and then along single 1.6 um straps of M8 (a pair every
+25 um) and M9 (a pair every 50 um) to a bump, up to 25 um on each, with a
+tile's whole current shared among a few of them.
+
+To weigh the parts, the layout tool's solver (``analyze_power_grid``) ran on
+the grid stage's database with each tile drawing its 39.8 mW as sign-off
+places it, with sign-off's sheet and cut resistances and its feed points,
+and with no current in the top's own cells. That is the tiles' part of the
+figure only; on top-h18 the same set-up gave 4.98% where sign-off, with the
+top's cells, read 5.10%.
+
+==========================================  ========  ========
+Grid                                        VDD       VSS
+==========================================  ========  ========
+top-h19: M7 10.8 um, M8 25 um, M9 50 um     4.98%     4.67%
+M8 and M9 a pair every 5.556 um             2.34%     2.12%
+and M7 every 5.4 um everywhere              1.62%     1.51%
+or M7 every 5.4 um over the tiles only      1.37%     1.59%
+or M7 every 2.7 um over the tiles only      1.24%     1.17%
+==========================================  ========  ========
+
+The meshes on M8 and M9 halve the drop. The rest lies under the tiles,
+where the tiles' position against the M7 pattern moves each tile's figure
+by 3 to 4 mV: the denser M7 over the tiles takes most of it.
+
+10.2 Change
+-----------
+
+Commit c1aaf58 makes M8 and M9 meshes of 1.6 um straps, a pair every
+5.556 um (nine to a bump pitch, 1.18 um apart for the deck's spacing of wide
+metal), and puts M7 every 2.7 um over the tiles in their macro grid, where
+the top routes no signal; pdngen takes the top grid's M7 off the tiles'
+area. The bumps keep their columns and rows, and each 16 um pad feeds the
+M9 straps of its rail beneath it, three points a strap.
+
+10.3 Result
+-----------
+
+=================================  ==============  ==============
+Figure                             top-h19         top-h21
+=================================  ==============  ==============
+Placed setup at SS, estimate       -107.4 ps       -110.5 ps
+Global-route setup at SS           -97.2 ps        -104.5 ps
+Global-route overflow              22 tracks       49 tracks
+Final setup at SS, flow            -247.2 ps       -235.2 ps
+Final hold at FF, flow             -8.8 ps         -16.8 ps
+Router violations                  0               0
+Hold buffer area                   8.08%           7.35%
+=================================  ==============  ==============
+
+The global route's overflow rose from 22 to 49 tracks, 31 of them on M3;
+the detailed router ended with no violation. Sign-off's results on
+top-h21 are in ``runs/signoff.rst``, section 14.
