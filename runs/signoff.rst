@@ -774,23 +774,39 @@ against 1.8% (5.10% and 4.76% on top-h18). The check's judged figure, the
 worst at a cell that draws current, is no higher than these; the run's
 report, which gives it, had not been written.
 
-The slack check's timing reports were written for the functional and
-shift modes and for capture at SS and TT; it had not reported. From those
-reports, in ps:
+The first run then ended::
+
+   PASS  electrical   19 of 19 items passed, 11740 s
+   OPEN  slack        46 of 54 items passed, 11741 s
+           fail setup/func/SS: -0.085358 ns, lane_in_valid[32] to u_tile_4/lane_in_valid[0];
+                983 of 22772 endpoints miss
+           fail setup/shift/SS: -1.0682 ns, lane_in_valid[16] to u_tile_2/lane_in_valid[0]
+           fail hold/shift/FF: -0.035404 ns, issue_vl[7] to u_pass_seq.a_vl[7]$_DFFE_PP_/D;
+                62 of 22863 endpoints miss
+           fail hold/capture/FF: -0.035404 ns, the same; 70 of 26678 endpoints miss
+   SIGNOFF FAIL scilla_vsu (not signed off): 2 passed; failed: ir; open: slack
+
+Its worst slack by mode and corner, in ps, from the check's items and its
+timing reports:
 
 =========  ======  =========  ========  =============================================
 Mode       Corner  Setup      Hold      Worst path or miss
 =========  ======  =========  ========  =============================================
-func       SS      -85.4      +16.1     ``lane_in_valid[32]`` into tile 4; lanes 0, 8,
-                                        48 and 55 within 3 ps
+func       SS      -85.4      +16.1     ``lane_in_valid[32]`` into tile 4 (983 ends);
+                                        lanes 0, 8, 48 and 55 within 3 ps
 func       TT      +59.5      +10.5
 func       FF      +132.8     +2.6
-shift      SS      -1,068.2   +22.2     lane inputs of pair 1
+shift      SS      -1,068.2   +22.2     lane inputs of pair 1 (1,040 ends)
+shift      TT      -916.5     -4.5      hold: ``issue_vl[7]`` (8 ends)
 shift      FF      -843.7     -35.4     hold: ``issue_vl[7]`` and the issue fields
+                                        (62 ends)
+capture    TT      met        -4.5      hold: the same (8 ends)
+capture    FF      met        -35.4     hold: the same (70 ends)
 =========  ======  =========  ========  =============================================
 
-Against top-h19 (section 13.2) the issue path no longer decides setup at SS,
-and hold at FF in the functional mode now meets. The electrical, drc and
-routing checks and the capture mode's figures had not reported when this
-pass ended; drc's windows (531 cut from the GDS) were being read. The
-verdicts of these two runs are for the next record.
+Against top-h19 (section 13.2) the issue path no longer decides setup at
+SS, the lane outputs and functional hold at FF now meet, and the issue
+fields' hold in the test modes grows from 28.2 to 35.4 ps. The verdict's
+one failed check, ir, failed on its pending row alone. The second run's
+drc and routing checks had not reported when this pass ended; drc's
+windows (531 cut from the GDS) were being read.
