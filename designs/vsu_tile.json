@@ -47,11 +47,11 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=peak +seed=2",
-      "+test=sweep +seed=3",
-      "+test=pairs +seed=4",
+      "+test=sweep,groups +seed=3",
+      "+test=pairs,boundary +seed=4",
       "+test=latency +seed=5",
       "+test=align +seed=6",
-      "+test=reset_core +seed=7",
+      "+test=reset_core,reset_ports +seed=7",
       "+test=reset_fabric +seed=8",
       "+test=ahb +seed=9",
       "+test=illegal +seed=10",

@@ -14,6 +14,7 @@ module vsu_tb;
   localparam int LATENCY_LIMIT   = 14;
   localparam int RESET_GRACE     = 8;
   localparam int RESET_CYCLES    = 8;
+  localparam int RESET_TAKE_EDGE = 6;
   localparam int MAX_PASSES      = 8;
   localparam int MAX_OPERATIONS  = 8;
   localparam int STALL_LIMIT     = 3000;
@@ -86,7 +87,13 @@ module vsu_tb;
 
   assign {shift_clk3, shift_clk2, shift_clk1, shift_clk0} = {4{capture_pulses & clk}};
 
+  // The override is written only for another size, because the planned unit
+  // must stand in the bench exactly as it is built.
+`ifdef VSU_LANES_PER_TILE
+  scilla_vsu #(.LANES_PER_TILE(LANES_PER_TILE)) dut (
+`else
   scilla_vsu dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .hclk           (hclk),
@@ -286,6 +293,7 @@ module vsu_tb;
   bit lane_presenting = 0;
   bit lane_sync_request = 0;
   bit issue_presenting = 0;
+  bit hold_inputs = 0;
 
   always @(negedge clk) begin
     vsu_op o;
@@ -356,7 +364,21 @@ module vsu_tb;
     // deliberate break of the lane contract, half of tile 0 only
     if (lane_sync_request && lane_in_ready[0] === 1'b1) begin
       lane_sync_request = 0;
-      lane_in_valid     = LANES'(16'h000F);
+      lane_in_valid     = LANES'((1 << (LANES_PER_TILE / 2)) - 1);
+    end
+
+    // a short slide and a beat offered on every cycle, whatever the unit does
+    if (hold_inputs) begin
+      issue_valid   = 1;
+      issue_op      = 2'(SLIDE_UP);
+      issue_sew     = 2'd0;
+      issue_lmul    = 2'd0;
+      issue_seg     = 3'd1;
+      issue_offset  = 16'd1;
+      issue_vstart  = 14'd0;
+      issue_vl      = 15'(VLEN / 8);
+      issue_vd      = 5'd0;
+      lane_in_valid = '1;
     end
   end
 
@@ -562,11 +584,12 @@ module vsu_tb;
       if (measure_latency && o.depends[index] >= 0) begin
         if (cycle - o.accept_cycle[o.depends[index]] > max_latency)
           max_latency = cycle - o.accept_cycle[o.depends[index]];
-        if (cycle - o.accept_cycle[o.depends[index]] > o.latency)
-          o.latency = cycle - o.accept_cycle[o.depends[index]];
-        if (cycle - o.accept_cycle[o.depends[index]] > LATENCY_LIMIT)
+        // only the first miss of each operation is reported
+        if (cycle - o.accept_cycle[o.depends[index]] > LATENCY_LIMIT && o.latency <= LATENCY_LIMIT && !o.after_paced)
           fail($sformatf("%s beat %0d lane %0d: latency %0d cycles", o.describe(), item % 64, l,
                          cycle - o.accept_cycle[o.depends[index]]));
+        if (cycle - o.accept_cycle[o.depends[index]] > o.latency)
+          o.latency = cycle - o.accept_cycle[o.depends[index]];
       end
 
       // pass progress
@@ -920,6 +943,8 @@ module vsu_tb;
         int    k;
         int    op;
         d  = distances[n];
+        if (d > LANES / 2)
+          continue;
         op = variant % 2;
         k  = variant < 2 ? d : LANES - d;
         for (int i = 0; i < 6; i++) begin
@@ -928,7 +953,7 @@ module vsu_tb;
           chain.push_back(make_op(op, sew, 0, 1, k, 0, VLEN / (8 << sew), 2 * i));
         end
         rate_chain(chain, $sformatf("distance %2d %s by %2d", d, op != 0 ? "down" : "up  ", k), measured);
-        if (d == 32 && measured > far)
+        if (d == LANES / 2 && measured > far)
           far = measured;
       end
     end
@@ -1066,7 +1091,8 @@ module vsu_tb;
     int groups;
     bytes  = 1 << sew;
     groups = (8 * words + 8 - bytes) / bytes;
-    lead_op = make_op(SLIDE_UP, sew, lmul, 1, groups * LANES + random_range(9, 55), vstart, vl, vd);
+    lead_op = make_op(SLIDE_UP, sew, lmul, 1, groups * LANES + random_range(LANES_PER_TILE + 1, LANES - LANES_PER_TILE - 1),
+                      vstart, vl, vd);
     if (!lead_op.lead || lead_op.word_shift != words)
       fail($sformatf("bench: %s has no lead lanes or not %0d words of displacement", lead_op.describe(), words));
   endfunction
@@ -1699,6 +1725,207 @@ module vsu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Spacing of operations
+  // ---------------------------------------------------------------------------
+  function automatic int first_word(vsu_op o);
+    return o.out_cycle[LANES - 1];
+  endfunction
+
+  // The last lane never leads, so it presents beat 0 one slot after the lead
+  // lanes. A slide or segment shift down first spends q slots on the source beats it discards.
+  function automatic int first_slot(vsu_op o);
+    return ((o.op == SLIDE_DOWN || o.op == SEGMENT_DOWN) ? o.word_shift : 0) + (o.lead ? 1 : 0);
+  endfunction
+
+  // cycles from the first word of one operation to that of the next, back to back
+  function automatic int start_gap(vsu_op earlier, vsu_op later);
+    return (earlier.slots - first_slot(earlier)) * earlier.spacing + first_slot(later) * later.spacing;
+  endfunction
+
+  function automatic void check_gap(vsu_op earlier, vsu_op later, bit exact);
+    int gap;
+    gap = first_word(later) - first_word(earlier);
+    if (exact)
+      $display("%s after %s: %0d cycles between first words, expected %0d", later.describe(), earlier.describe(), gap,
+               start_gap(earlier, later));
+    if (gap > start_gap(earlier, later) || (exact && gap != start_gap(earlier, later)))
+      fail($sformatf("%s: first word %0d cycles after that of %s, expected %0d", later.describe(), gap,
+                     earlier.describe(), start_gap(earlier, later)));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run: register groups streaming
+  // ---------------------------------------------------------------------------
+  task automatic run_groups();
+    vsu_op pairs[$];
+    vsu_op chain[$];
+    vsu_op far[$];
+    real   measured;
+
+    // groups of eight and four registers back to back
+    pairs.push_back(make_op(SLIDE_UP, 0, 3, 1, 1, 0, 8 * VLEN / 8, 0));
+    pairs.push_back(make_op(SLIDE_UP, 0, 3, 1, 1, 0, 8 * VLEN / 8, 8));
+    pairs.push_back(make_op(SLIDE_UP, 0, 2, 1, 1, 0, 4 * VLEN / 8, 16));
+    pairs.push_back(make_op(SLIDE_UP, 0, 2, 1, 1, 0, 4 * VLEN / 8, 20));
+    foreach (pairs[i])
+      issue(pairs[i]);
+    wait_idle();
+    for (int i = 1; i < pairs.size(); i++)
+      check_gap(pairs[i - 1], pairs[i], 1);
+
+    // sustained single-element slides of eight registers, up and down in turn
+    for (int i = 0; i < 20; i++) begin
+      int sew;
+      sew = random_below(4);
+      chain.push_back(make_op(i % 2, sew, 3, 1, 1, 0, 8 * VLEN / (8 << sew), 8 * random_below(4)));
+      issue(chain[i]);
+    end
+    wait_idle();
+    for (int i = 1; i < chain.size(); i++)
+      check_gap(chain[i - 1], chain[i], 0);
+    measured = register_cycles(chain[2], chain[18], 16 * 8);
+    $display("FIGURE group_register_cycles %0.1f", measured);
+    if (measured > real'(WORDS))
+      fail($sformatf("eight-register slides take %0.2f cycles a register, expected %0d", measured, WORDS));
+
+    // far slides down of eight registers, back to back
+    for (int i = 0; i < 3; i++) begin
+      far.push_back(make_op(SLIDE_DOWN, 0, 3, 1, LANES / 2, 0, 8 * VLEN / 8, 8 * i));
+      issue(far[i]);
+    end
+    wait_idle();
+    for (int i = 1; i < far.size(); i++)
+      check_gap(far[i - 1], far[i], 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: operation boundaries
+  // ---------------------------------------------------------------------------
+  // The latency bound holds only where no earlier operation is still paced.
+  task automatic boundary(vsu_op earlier, vsu_op later, bit gap);
+    later.after_paced = earlier.spacing > 1;
+    issue(earlier);
+    issue(later);
+    wait_idle();
+    if (gap)
+      check_gap(earlier, later, 1);
+    $display("%s: latency %0d cycles%s", later.describe(), later.latency, later.after_paced ? ", not bounded" : "");
+  endtask
+
+  task automatic run_boundary();
+    vsu_op earlier[$];
+    vsu_op later[$];
+    vsu_op stream[$];
+    measure_latency = 1;
+
+    // a slide down needs two source words before its first launch
+    earlier.push_back(make_op(SLIDE_UP, 0, 0, 1, 3, 0, 2048, 0));
+    later.push_back(make_op(SLIDE_DOWN, 0, 0, 1, 3, 0, 2048, 1));
+    earlier.push_back(make_op(SLIDE_UP, 0, 0, 1, 9, 0, 2048, 0));
+    later.push_back(make_op(SLIDE_DOWN, 1, 0, 1, 9, 0, 1024, 1));
+
+    // paced slides up after an unpaced slide down
+    for (int i = 0; i < 5; i++)
+      earlier.push_back(make_op(SLIDE_DOWN, 0, 0, 1, 3, 0, 2048, 0));
+    later.push_back(make_op(SLIDE_UP, 0, 0, 1, LANES / 2, 0, 2048, 1));
+    later.push_back(make_op(SLIDE_UP, 1, 0, 1, 491, 0, 1024, 1));
+    later.push_back(make_op(SLIDE_UP, 3, 1, 1, 154, 0, 512, 2));
+
+    // carry lanes that take a whole earlier word, at 4 lanes a tile
+    later.push_back(make_op(SEGMENT_UP, 3, 0, 6, 5, 0, 256, 1));
+    later.push_back(make_op(SEGMENT_UP, 3, 0, 6, LANES + 5, 0, 256, 1));
+
+    foreach (earlier[i])
+      boundary(earlier[i], later[i], later[i].op != SEGMENT_UP);
+
+    // random stream, every other operation unpaced
+    for (int i = 0; i < 48; i++) begin
+      vsu_op o;
+      int    op;
+      int    sew;
+      int    lmul;
+      int    vlmax;
+      int    k;
+      op    = random_below(2);
+      sew   = random_below(4);
+      lmul  = random_below(4) == 0 ? 1 : 0;
+      vlmax = (1 << lmul) * VLEN / (8 << sew);
+      k     = LANES * random_below(4);
+      k    += random_range(0, LANES_PER_TILE);
+      if (i % 2 == 0)
+        o = make_op(op, sew, lmul, 1, k, 0, vlmax, 2 * random_below(16));
+      else
+        o = random_op(0);
+      if (i > 0)
+        o.after_paced = stream[i - 1].spacing > 1;
+      stream.push_back(o);
+      issue(o);
+    end
+    wait_idle();
+    for (int i = 1; i < stream.size(); i++)
+      check_gap(stream[i - 1], stream[i], 0);
+    $display("FIGURE boundary_latency %0d", max_latency);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: ports in the core reset
+  // ---------------------------------------------------------------------------
+  // rst_n falls at a falling edge of clk, so the synchronizer's first flop
+  // takes it at the next rising edge, counted as edge 1. The two synchronizer
+  // flops and the three reset stages of the spine assert the reset of the
+  // sequencer and the tiles at edge 6. Transfers before then are discarded with
+  // the work in flight.
+  task automatic run_reset_ports();
+    int last_taken;
+    int taken_issue;
+    int taken_lane;
+
+    last_taken  = 0;
+    taken_issue = 0;
+    taken_lane  = 0;
+    for (int lead_cycles = 0; lead_cycles < 16; lead_cycles++) begin
+      checks_on   = 0;
+      hold_inputs = 1;
+      wait_cycles(lead_cycles);
+      core_reset_request = 1;
+      while (rst_n)
+        @(posedge clk);
+
+      // edge by edge, inputs held high
+      for (int edge_count = 1; edge_count <= RESET_CYCLES + 4; edge_count++) begin
+        bit issue_taken;
+        bit lane_taken;
+        issue_taken = issue_valid === 1'b1 && issue_ready === 1'b1;
+        lane_taken  = (lane_in_valid & lane_in_ready) !== '0;
+        taken_issue += issue_taken;
+        taken_lane  += lane_taken;
+        if ((issue_taken || lane_taken) && edge_count > last_taken)
+          last_taken = edge_count;
+        if (edge_count >= RESET_TAKE_EDGE
+            && (issue_ready !== 1'b0 || lane_in_ready !== '0 || lane_out_valid !== '0 || credit_valid !== 1'b0))
+          fail($sformatf("core reset, inputs held %0d cycles before it: edge %0d after rst_n fell has issue_ready %b lane_in_ready %b lane_out_valid %h credit_valid %b",
+                         lead_cycles, edge_count, issue_ready, lane_in_ready[0], lane_out_valid, credit_valid));
+        @(posedge clk);
+      end
+
+      // nothing taken may leave after the release
+      hold_inputs          = 0;
+      core_release_request = 1;
+      while (!rst_n)
+        @(posedge clk);
+      checks_on = 1;
+      wait_cycles(30);
+      if (lead_cycles % 4 == 3) begin
+        issue(random_op(0));
+        issue(make_op(SLIDE_UP, 0, 0, 1, 1, 0, 2048, 3));
+        wait_idle();
+      end
+    end
+    $display("in the core reset %0d operations and %0d source beats taken, the last at edge %0d after rst_n fell",
+             taken_issue, taken_lane, last_taken);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: model cases, then random traffic
   // ---------------------------------------------------------------------------
   bit [63:0] case_words [0:(1 << 17) - 1];
@@ -1710,9 +1937,15 @@ module vsu_tb;
     int    mismatches;
     vsu_op o;
 
-    $readmemh("tests/cases/directed.hex", case_words);
-    count = int'(case_words[0]);
-    if (count == 0)
+    // The model's cases are written for the planned 64 lanes.
+    if (LANES != 64) begin
+      $display("model cases skipped: tests/cases/directed.hex holds 64-lane cases, the bench has %0d lanes", LANES);
+      count = 0;
+    end else begin
+      $readmemh("tests/cases/directed.hex", case_words);
+      count = int'(case_words[0]);
+    end
+    if (count == 0 && LANES == 64)
       fail("no cases in tests/cases/directed.hex");
     at = 1;
     for (int c = 0; c < count; c++) begin
@@ -1757,16 +1990,19 @@ module vsu_tb;
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    seed_random(seed);
-    $display("run %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+  // +test takes one run or several, separated by commas, each from its own reset
+  function automatic void split_names(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
-    reset_all();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":     run_workload();
       "peak":         run_peak();
       "sweep":        run_sweep();
@@ -1779,7 +2015,10 @@ module vsu_tb;
       "illegal":      run_illegal();
       "corner":       run_corner();
       "cases":        run_cases();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "groups":       run_groups();
+      "boundary":     run_boundary();
+      "reset_ports":  run_reset_ports();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
 
     // nothing more may arrive
@@ -1789,9 +2028,41 @@ module vsu_tb;
     // counters match the traffic seen since the last reset or clear
     expect_read(REG_OP_COUNT, accepted_ops);
     expect_read(REG_CREDIT_COUNT, given_credits);
-    $display("%0d operations, %0d credits, %0d cycles, at most %0d passes issued without credit", accepted_ops,
+    $display("%s: %0d operations, %0d credits, %0d cycles, at most %0d passes issued without credit", name, accepted_ops,
              given_credits, cycle, max_outstanding);
     $display("at most %0d passes without credit when an operation was accepted", max_outstanding_at_issue);
+  endtask
+
+  // settings of one run left to the next
+  function automatic void clear_run();
+    discard_traffic();
+    lane_gap_percent = 0;
+    issue_gap_max    = 0;
+    issue_gap_count  = 0;
+    lanes_hold       = 0;
+    issue_blocked    = 0;
+    measure_latency  = 0;
+    max_latency      = 0;
+    test_mode        = 0;
+    capture_pulses   = 0;
+  endfunction
+
+  initial begin
+    string names[$];
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    seed_random(seed);
+    $display("run %s seed %0d clk %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES);
+
+    split_names(test_name, names);
+    foreach (names[n]) begin
+      if (n > 0)
+        clear_run();
+      reset_all();
+      run_test(names[n]);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

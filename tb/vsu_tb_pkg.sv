@@ -8,7 +8,12 @@ package vsu_tb_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
+  // VSU_LANES_PER_TILE builds the bench for another size, 4 or 8
+`ifdef VSU_LANES_PER_TILE
+  localparam int LANES_PER_TILE = `VSU_LANES_PER_TILE;
+`else
   localparam int LANES_PER_TILE = 8;
+`endif
   localparam int LANES          = 8 * LANES_PER_TILE;
   localparam int WORDS          = 16384 / (64 * LANES);
   localparam int VLEN           = 16384;
@@ -95,6 +100,7 @@ package vsu_tb_pkg;
 
     bit issued;
     bit presented;
+    bit after_paced;
     int issue_cycle;
     int accept_cycle[];
     int out_cycle[];
@@ -130,8 +136,10 @@ package vsu_tb_pkg;
       clipped       = (offset < vlmax) ? offset : vlmax;
       byte_offset   = 0;
       if (op >= SEGMENT_UP) begin
-        word_shift = 0;
-        lane_shift = offset % LANES;
+        // below 64 lanes a segment can span more than one word of a lane
+        element_shift = (offset < (1 << seg)) ? offset / LANES : 0;
+        word_shift    = element_shift * element_bytes / 8;
+        lane_shift    = offset % LANES;
         paced      = offset < (1 << seg);
       end else begin
         element_shift = clipped / LANES;
@@ -227,6 +235,7 @@ package vsu_tb_pkg;
     function void reset_progress();
       issued          = 0;
       presented       = 0;
+      after_paced     = 0;
       first_out_cycle = -1;
       latency         = 0;
       issue_cycle     = 0;
