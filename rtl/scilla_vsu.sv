@@ -4,7 +4,7 @@
 // ============================================================================
 
 module scilla_vsu #(
-  parameter int LANES_PER_TILE   = 8,
+  parameter int LANES_PER_TILE   = vsu_pkg::TILE_LANES,
   parameter int SCAN_CHAINS_TILE = 11,
   parameter int SCAN_CHAINS_TOP  = 4
 ) (
@@ -155,6 +155,7 @@ module scilla_vsu #(
 
   logic reset_sync_n;
   logic core_rst_n;
+  logic core_early_rst_n;
 
   vsu_sync u_sync_reset (
     .clk   (clk_core),
@@ -188,6 +189,7 @@ module scilla_vsu #(
   ) u_pass_seq (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .early_rst_n  (core_early_rst_n),
     .issue_valid  (issue_valid),
     .issue_ready  (issue_ready),
     .issue_op     (issue_op),
@@ -216,6 +218,7 @@ module scilla_vsu #(
   ) u_hazard (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .early_rst_n      (core_early_rst_n),
     .pass_valid       (pass_valid),
     .pass_ready       (pass_ready),
     .pass_vd          (pass_vd),
@@ -282,6 +285,7 @@ module scilla_vsu #(
     .done_pass            (done_pass),
     .done_lane_error      (done_lane_error),
     .core_rst_n           (core_rst_n),
+    .core_early_rst_n     (core_early_rst_n),
     .group_rst_n          (group_rst_n),
     .tile_rst_n           (tile_rst_n),
     .tile_ctl_valid       (tile_ctl_valid),
@@ -360,7 +364,12 @@ module scilla_vsu #(
   // --------------------------------------------------------------------------
 
   // Written out one by one so that the instance names are exactly u_tile_0 to
-  // u_tile_7. The tiles are hardened at their own default parameters.
+  // u_tile_7. A hardened tile is instantiated without parameters, so the
+  // tiles take their lane count from the package, which the check below
+  // holds equal to this level's.
+  if (LANES_PER_TILE != vsu_pkg::TILE_LANES) begin : g_size_check
+    $error("LANES_PER_TILE differs from the tiles' vsu_pkg::TILE_LANES: set VSU_LANES_PER_TILE");
+  end
 
   vsu_tile u_tile_0 (
     .clk             (clk_pair0),

@@ -8,6 +8,7 @@ module vsu_hazard #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              early_rst_n,
 
   // Passes from the sequencer
   input  logic              pass_valid,
@@ -120,15 +121,23 @@ module vsu_hazard #(
   // Credit port
   // --------------------------------------------------------------------------
 
+  // The credit valid falls a cycle ahead of the tracker's reset, so no
+  // credit is given at an edge that resets the tracker.
+  always_ff @(posedge clk) begin
+    if (!early_rst_n || !rst_n) begin
+      credit_valid <= 1'b0;
+    end else begin
+      credit_valid <= retire;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_valid <= 1'b0;
       credit_vd    <= '0;
       credit_last  <= 1'b0;
       credit_error <= 1'b0;
       op_retire    <= 1'b0;
     end else begin
-      credit_valid <= retire;
       op_retire    <= retire & entry_last[read_pointer] & ~head_error;
       if (retire) begin
         credit_vd    <= entry_vd[read_pointer];

@@ -6,6 +6,7 @@
 module vsu_lane_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        scan_en,
 
   // Lane port
@@ -39,7 +40,7 @@ module vsu_lane_in (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!early_rst_n || !rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ready_next;

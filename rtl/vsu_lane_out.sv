@@ -6,6 +6,7 @@
 module vsu_lane_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        scan_en,
 
   // Local word, always delayed the most
@@ -77,8 +78,10 @@ module vsu_lane_out (
   // Registers
   // --------------------------------------------------------------------------
 
+  // Cleared a cycle ahead of the tile's logic, so no word leaves at an edge
+  // that resets it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!early_rst_n || !rst_n) begin
       slot_valid <= '0;
     end else begin
       slot_valid <= slot_valid_next;

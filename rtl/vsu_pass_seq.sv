@@ -10,6 +10,7 @@ module vsu_pass_seq
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 early_rst_n,
 
   // Issue
   input  logic                 issue_valid,
@@ -60,6 +61,7 @@ module vsu_pass_seq
   logic b_move;
   logic c_move;
   logic d_done;
+  logic d_send;
   logic accept;
   logic ready_q;
   logic a_valid_next;
@@ -111,12 +113,20 @@ module vsu_pass_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ops_count   <= 4'd0;
-      ready_q     <= 1'b0;
       op_accepted <= 1'b0;
     end else begin
       ops_count   <= ops_kept;
-      ready_q     <= ready_kept && !accept;
       op_accepted <= accept;
+    end
+  end
+
+  // Ready falls a cycle ahead of the logic's reset and rises with its
+  // release, so no operation is taken at an edge that resets the sequencer.
+  always_ff @(posedge clk) begin
+    if (!early_rst_n || !rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_kept && !accept;
     end
   end
 
@@ -325,6 +335,7 @@ module vsu_pass_seq
   logic [4:0] d_vd;
   logic [2:0] d_left;
   logic       d_error;
+  logic       d_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,13 +358,16 @@ module vsu_pass_seq
       d_vd    <= 5'd0;
       d_left  <= 3'd0;
       d_error <= 1'b0;
+      d_first <= 1'b0;
     end else if (c_move) begin
       d_vd    <= c_vd;
       d_left  <= c_illegal ? 3'd0 : 3'((1 << c_lmul) - 1);
       d_error <= c_illegal;
+      d_first <= 1'b1;
     end else if (pass_valid && pass_ready) begin
       d_vd    <= d_vd + 5'd1;
       d_left  <= d_left - 3'd1;
+      d_first <= 1'b0;
     end
   end
 
@@ -363,20 +377,24 @@ module vsu_pass_seq
   assign pass_last  = d_last;
   assign pass_error = d_error;
 
-  // The descriptor leaves once every pass of the operation has a place in
-  // the hazard tracker, so no tile can finish a pass that it does not know.
+  // The descriptor leaves with the operation's first pass, and the further
+  // passes follow into the tracker as credits free its places. Completions
+  // arrive in pass order, at least W cycles apart, and each frees a place,
+  // so every pass is in the tracker before its own completion arrives.
+  assign d_send = d_valid && pass_ready && d_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_valid  <= 1'b0;
       op_illegal <= 1'b0;
     end else begin
-      ctl_valid  <= d_done && !d_error;
+      ctl_valid  <= d_send && !d_error;
       op_illegal <= c_move && c_illegal;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (d_done) begin
+    if (d_send) begin
       ctl_desc <= d_desc;
     end
   end

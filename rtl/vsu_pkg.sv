@@ -10,6 +10,13 @@ package vsu_pkg;
   // --------------------------------------------------------------------------
 
   localparam int TILES     = 8;
+
+  // Lanes of every tile in this build, 8 unless VSU_LANES_PER_TILE is set
+`ifdef VSU_LANES_PER_TILE
+  localparam int TILE_LANES = `VSU_LANES_PER_TILE;
+`else
+  localparam int TILE_LANES = 8;
+`endif
   localparam int MAX_WAIT  = 5;
   localparam int CTL_WIDTH = 109;
 

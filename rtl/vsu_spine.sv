@@ -19,6 +19,7 @@ module vsu_spine #(
   output logic [TILES-1:0]               done_pass,
   output logic [TILES-1:0]               done_lane_error,
   output logic                           core_rst_n,
+  output logic                           core_early_rst_n,
   output logic [GROUPS-1:0]              group_rst_n,
 
   // Tile side
@@ -83,7 +84,10 @@ module vsu_spine #(
   // Tile stages
   // --------------------------------------------------------------------------
 
-  // The last stage of every pipeline sits at its tile's north edge.
+  // The last stage of every pipeline sits at its tile's north edge. The
+  // tile's reset stage is its own first register, so the tile takes the
+  // reset from the group stage and clears its lane ready and valid registers
+  // a cycle ahead of its logic.
   logic [TILES-1:0]                 tile_reset;
   logic [TILES-1:0]                 tile_valid;
   logic [TILES-1:0][CTL_WIDTH-1:0]  tile_desc;
@@ -107,7 +111,7 @@ module vsu_spine #(
       tile_desc[tile] <= group_desc_last[GROUP];
     end
 
-    assign tile_rst_n[tile]                           = tile_reset[tile];
+    assign tile_rst_n[tile]                           = group_reset[GROUP][GROUP_STAGES];
     assign tile_ctl_valid[tile]                       = tile_valid[tile];
     assign tile_ctl_desc[tile*CTL_WIDTH +: CTL_WIDTH] = tile_desc[tile];
   end
@@ -162,7 +166,8 @@ module vsu_spine #(
   // Reset of the top's own core logic
   // --------------------------------------------------------------------------
 
-  // Released in the same cycle as the tiles' resets.
+  // Released in the same cycle as the tiles' resets. The early copy, one
+  // stage ahead, clears the registers behind the core's ports.
   logic [STAGES-1:0] core_reset_pipe;
 
   always_ff @(posedge clk) begin
@@ -172,6 +177,7 @@ module vsu_spine #(
     end
   end
 
-  assign core_rst_n = core_reset_pipe[STAGES-1];
+  assign core_rst_n       = core_reset_pipe[STAGES-1];
+  assign core_early_rst_n = core_reset_pipe[STAGES-2];
 
 endmodule

@@ -6,7 +6,7 @@
 module vsu_tile
   import vsu_pkg::*;
 #(
-  parameter int LANES_PER_TILE = 8,
+  parameter int LANES_PER_TILE = vsu_pkg::TILE_LANES,
   parameter int SCAN_CHAINS    = 11
 ) (
   input  logic                         clk,
@@ -62,6 +62,18 @@ module vsu_tile
   assign unused_scan = ^scan_in;
 
   // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+
+  // The logic's reset follows rst_n by a cycle, so that the lane ready and
+  // valid registers, cleared by rst_n itself, fall an edge ahead of it.
+  logic logic_rst_n;
+
+  always_ff @(posedge clk) begin
+    logic_rst_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Tile control
   // --------------------------------------------------------------------------
 
@@ -92,7 +104,8 @@ module vsu_tile
     .LANES_PER_TILE (L)
   ) u_ctrl (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (logic_rst_n),
+    .early_rst_n     (rst_n),
     .scan_en         (scan_en),
     .tile_id         (tile_id),
     .ctl_valid       (ctl_valid),
@@ -137,9 +150,10 @@ module vsu_tile
     logic [63:0] prev_word;
 
     vsu_lane_in u_lane_in (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
+      .clk         (clk),
+      .rst_n       (logic_rst_n),
+      .early_rst_n (rst_n),
+      .scan_en     (scan_en),
       .in_valid   (lane_in_valid[lane]),
       .in_ready   (lane_in_ready[lane]),
       .in_data    (lane_in_data[64*lane +: 64]),
@@ -191,7 +205,7 @@ module vsu_tile
     .LANES (L)
   ) u_butterfly (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (logic_rst_n),
     .scan_en     (scan_en),
     .in_valid    (rotate_valid),
     .in_data     (funnel_data),
@@ -222,7 +236,7 @@ module vsu_tile
     .LANES (L)
   ) u_router (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (logic_rst_n),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_east       (beat_east),
@@ -269,7 +283,8 @@ module vsu_tile
 
     vsu_lane_out u_lane_out (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (logic_rst_n),
+      .early_rst_n  (rst_n),
       .scan_en      (scan_en),
       .local_valid  (local_valid[lane]),
       .local_data   (beat_data[lane]),

@@ -10,6 +10,7 @@ module vsu_tile_ctrl
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            early_rst_n,
   input  logic                            scan_en,
   input  logic [2:0]                      tile_id,
 
@@ -98,6 +99,7 @@ module vsu_tile_ctrl
     logic                 lead;
     logic [L-1:0]         lag;
     logic [L-1:0]         lead_slot;
+    logic [6:0]           beats;
     logic [6:0]           words;
     logic [6:0]           middle;
     logic                 words_zero;
@@ -286,6 +288,7 @@ module vsu_tile_ctrl
     prepared.east        = staged.east;
     prepared.pace        = staged.pace;
     prepared.lead        = staged.lead;
+    prepared.beats       = staged.beats;
     prepared.words       = staged.words;
     prepared.middle      = staged.beats - staged.words;
     prepared.words_zero  = staged.words == 7'd0;
@@ -423,6 +426,8 @@ module vsu_tile_ctrl
   logic [9:0] pending;
   logic       ready_q;
 
+  logic       first_unpaced;
+  logic       empty_wait;
   logic       kind_source;
   logic       kind_empty;
   logic       kind_discard;
@@ -437,6 +442,12 @@ module vsu_tile_ctrl
   logic       op_end;
   logic       accept;
 
+  // An unpaced slide up starts its funnelled beats with two words buffered,
+  // as a slide down does, so that the stream runs a word ahead and a slide
+  // down after it finds both its first words in time. Its last empty slot
+  // waits for the first of them, so that the slots stay back to back.
+  assign first_unpaced = first_middle && (active.pace == 3'd0);
+  assign empty_wait    = active.up && (phase == PHASE_A) && last_slot && !active.middle_zero && (active.pace == 3'd0) && !have_one;
   assign kind_source  = active_valid && (phase == PHASE_B);
   assign kind_empty   = active_valid && (active.up ? ((phase == PHASE_A) || (phase == PHASE_L)) : (phase == PHASE_C));
   assign kind_lead    = active_valid && (phase == PHASE_L);
@@ -444,8 +455,8 @@ module vsu_tile_ctrl
   assign have_one     = buffer_count != 2'd0;
   assign have_two     = buffer_count[1];
   assign pace_ok      = pace_count == 3'd0;
-  assign source_ok    = pace_ok && ((active.up || last_slot) ? have_one : have_two);
-  assign advance      = (kind_empty && pace_ok) || (kind_source && source_ok) || (kind_discard && have_one);
+  assign source_ok    = pace_ok && ((active.up && !first_unpaced) || last_slot ? have_one : have_two);
+  assign advance      = (kind_empty && pace_ok && !empty_wait) || (kind_source && source_ok) || (kind_discard && have_one);
   assign launch       = advance && !kind_discard;
   assign dequeue      = advance && !kind_empty;
   assign keep_prev    = advance && kind_source && active.up;
@@ -600,56 +611,183 @@ module vsu_tile_ctrl
   // --------------------------------------------------------------------------
 
   // Ready is limited to the words that the coming launches use, so that an
-  // accepted word waits at most one beat spacing for its launch.
+  // accepted word waits at most one beat spacing for its launch. It is worked
+  // out from the state of the coming cycle, in which the word is taken, and
+  // by the needs of the operation that the word belongs to. Once the active
+  // operation has taken all its words, the next operation owns the words.
   logic [1:0] count_after;
   logic [1:0] count_taken;
   logic [1:0] count_next;
   logic [9:0] pending_kept;
   logic [9:0] pending_taken;
   logic [9:0] pending_next;
-  logic [1:0] limit_middle;
-  logic [1:0] limit;
 
   assign count_after   = buffer_count - {1'b0, dequeue};
   assign count_taken   = count_after + 2'd1;
   assign pending_kept  = pending + (input_valid ? {3'd0, input_desc.beats} : 10'd0);
   assign pending_taken = pending_kept - 10'd1;
-  assign limit_middle  = (active.pace == 3'd0) ? 2'd3 : (active.up ? 2'd1 : 2'd2);
 
-  always_comb begin
-    if (!active_valid) begin
-      limit = (next_valid && !(next_op.up && (!next_op.words_zero || next_op.lead))) ? 2'd1 : 2'd0;
-    end else if (phase == PHASE_L) begin
-      limit = 2'd0;
-    end else if (phase == PHASE_A) begin
-      limit = !active.up ? 2'd3 : (phase_end ? limit_middle : 2'd0);
-    end else if (phase == PHASE_B) begin
-      limit = limit_middle;
-    end else begin
-      limit = active.up ? 2'd3 : (phase_end ? 2'd1 : 2'd0);
+  // Words of the active operation still to take, and words of the next
+  // operation taken before it starts
+  logic [6:0] active_left;
+  logic [1:0] early_count;
+  logic       early_word;
+
+  assign early_word = !active_valid || (active_left == 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_left <= 7'd0;
+      early_count <= 2'd0;
+    end else if (active_load) begin
+      active_left <= next_op.beats - {5'd0, early_count} - {6'd0, accept && early_word};
+      early_count <= 2'd0;
+    end else if (accept && early_word) begin
+      early_count <= early_count + 2'd1;
+    end else if (accept) begin
+      active_left <= active_left - 7'd1;
     end
   end
 
-  // Each source word serves two beats, as the previous or next word of one
-  // and the head of the other. With wide spacing a word is therefore taken
-  // only a cycle before its first launch, to bound its wait.
-  logic paced_use;
-  logic in_time_kept;
-  logic in_time_taken;
-  logic ready_kept;
-  logic ready_taken;
+  // The next operation's first launch and how many words it needs then
+  logic next_source;
+  logic next_empty;
+  logic next_two;
 
-  assign paced_use     = active_valid && ((phase == PHASE_B) || (active.up && (phase == PHASE_A)));
-  assign in_time_kept  = (!active.up && (count_after == 2'd0)) ? (pace_next <= 3'd2) : (pace_next <= 3'd1);
-  assign in_time_taken = (!active.up && (count_taken == 2'd0)) ? (pace_next <= 3'd2) : (pace_next <= 3'd1);
-  assign ready_kept    = (pending_kept != 10'd0) && (count_after < limit) && (!paced_use || in_time_kept);
-  assign ready_taken   = (pending_taken != 10'd0) && (count_taken < limit) && (!paced_use || in_time_taken);
+  assign next_source = next_valid && !(next_op.up && (!next_op.words_zero || next_op.lead));
+  assign next_empty  = next_valid && next_op.up && !next_op.lead && (next_op.pace == 3'd0) && (next_op.words == 7'd1);
+  assign next_two    = !next_op.up || (next_op.pace == 3'd0);
+
+  // Ready for each outcome of this cycle's slot and lane handshake, indexed
+  // {advance, accept}. Both arrive late, so they only select at the end.
+  logic [3:0] ready_case;
+
+  for (genvar outcome = 0; outcome < 4; outcome++) begin : g_ready
+    localparam bit ADVANCE = outcome / 2;
+    localparam bit TAKEN   = outcome % 2;
+
+    logic       slot_end;
+    logic       load;
+    logic [1:0] phase_then;
+    logic [6:0] remain_then;
+    logic       first_then;
+    logic [2:0] pace_then;
+    logic [1:0] count;
+    logic [9:0] pending_then;
+    logic       early_then;
+    logic [1:0] early_total;
+
+    // State of the coming cycle, as in the phase and pacing logic
+    always_comb begin
+      slot_end    = ADVANCE && last_slot;
+      load        = next_valid && (!active_valid || (slot_end && ((phase == PHASE_C) || ((phase == PHASE_B) && active.words_zero))));
+      phase_then  = phase;
+      remain_then = ADVANCE ? remain - 7'd1 : remain;
+      first_then  = first_middle && !ADVANCE;
+      if (load) begin
+        phase_then  = next_op.lead ? PHASE_L : (next_op.words_zero ? PHASE_B : PHASE_A);
+        remain_then = next_op.lead ? 7'd1 : (next_op.words_zero ? next_op.middle : next_op.words);
+        first_then  = !next_op.lead && next_op.words_zero;
+      end else if (slot_end) begin
+        if ((phase == PHASE_L) && !active.words_zero) begin
+          phase_then  = PHASE_A;
+          remain_then = active.words;
+          first_then  = 1'b0;
+        end else if ((phase == PHASE_L) || ((phase == PHASE_A) && !active.middle_zero)) begin
+          phase_then  = PHASE_B;
+          remain_then = active.middle;
+          first_then  = 1'b1;
+        end else begin
+          phase_then  = PHASE_C;
+          remain_then = active.words;
+          first_then  = 1'b0;
+        end
+      end
+      if (ADVANCE && !kind_discard) begin
+        pace_then = active.pace;
+      end else if (!pace_ok) begin
+        pace_then = pace_count - 3'd1;
+      end else begin
+        pace_then = pace_count;
+      end
+      count        = buffer_count - 2'(ADVANCE && !kind_empty) + 2'(TAKEN);
+      pending_then = TAKEN ? pending_taken : pending_kept;
+      early_then   = early_word || (TAKEN && (active_left == 7'd1));
+      early_total  = early_count + 2'(TAKEN && early_word);
+    end
+
+    // Own words: the operation active in the coming cycle, by its phase
+    logic       own_valid;
+    logic       own_up;
+    logic       own_paced;
+    logic       own_two;
+    logic [1:0] limit;
+    logic       paced_use;
+    logic       in_time;
+    logic       own_ready;
+
+    assign own_valid = load || (active_valid && !(slot_end && ((phase == PHASE_C) || ((phase == PHASE_B) && active.words_zero))));
+    assign own_up    = load ? next_op.up : active.up;
+    assign own_paced = load ? (next_op.pace != 3'd0) : (active.pace != 3'd0);
+    assign own_two   = !own_up || (!own_paced && first_then);
+
+    always_comb begin
+      if (!own_valid) begin
+        limit = 2'd0;
+      end else if (phase_then == PHASE_L) begin
+        limit = 2'd0;
+      end else if (phase_then == PHASE_A) begin
+        limit = (!own_up || (!own_paced && (remain_then <= 7'd2))) ? 2'd3 : 2'd0;
+      end else if (phase_then == PHASE_B) begin
+        limit = !own_paced ? 2'd3 : (own_up ? 2'd1 : 2'd2);
+      end else begin
+        limit = own_up ? 2'd3 : 2'd0;
+      end
+    end
+
+    // Each source word serves two beats, as the previous or next word of one
+    // and the head of the other. With wide spacing a word is therefore taken
+    // only a cycle before its first launch, to bound its wait.
+    assign paced_use = (phase_then == PHASE_B) || (own_up && (phase_then == PHASE_A));
+    assign in_time   = (own_two && (count == 2'd0)) ? (pace_then <= 3'd2) : (pace_then <= 3'd1);
+    assign own_ready = (count < limit) && (!paced_use || in_time);
+
+    // Next words: taken in the last two slots of an unpaced active operation,
+    // as many as the next operation's first launch needs, each no earlier
+    // than that launch requires. The active operation's own words are all
+    // taken by then, so its slots run one a cycle. An unpaced slide up with
+    // one empty slot first takes its first word a slot earlier.
+    logic final_phase;
+    logic slots_one;
+    logic slots_two;
+    logic next_ready;
+
+    assign final_phase = (phase_then == PHASE_C) || ((phase_then == PHASE_B) && active.words_zero);
+    assign slots_one   = (active.pace == 3'd0) && final_phase && (remain_then <= 7'd1);
+    assign slots_two   = (active.pace == 3'd0) && (final_phase ? (remain_then <= 7'd2)
+                                                               : ((phase_then == PHASE_B) && (active.words == 7'd1) && (remain_then == 7'd1)));
+
+    always_comb begin
+      next_ready = 1'b0;
+      if (next_source) begin
+        if (early_total == 2'd0) begin
+          next_ready = next_two ? slots_two : slots_one;
+        end else if (early_total == 2'd1) begin
+          next_ready = next_two && slots_one;
+        end
+      end else if (next_empty) begin
+        next_ready = (early_total == 2'd0) && slots_one;
+      end
+    end
+
+    assign ready_case[outcome] = (pending_then != 10'd0) && (count != 2'd3) && ((!load && early_then) ? next_ready : own_ready);
+  end
 
   // The lane valids arrive late in the cycle, so the count, the pending total
   // and ready are worked out for both outcomes and the accept only selects.
   assign count_next   = accept ? count_taken : count_after;
   assign pending_next = accept ? pending_taken : pending_kept;
-  assign ready_next   = accept ? ready_taken : ready_kept;
+  assign ready_next   = advance ? (accept ? ready_case[3] : ready_case[2]) : (accept ? ready_case[1] : ready_case[0]);
 
   always_comb begin
     write_slot = 3'b000;
@@ -660,11 +798,18 @@ module vsu_tile_ctrl
     if (!rst_n) begin
       buffer_count <= 2'd0;
       pending      <= 10'd0;
-      ready_q      <= 1'b0;
     end else begin
       buffer_count <= count_next;
       pending      <= pending_next;
-      ready_q      <= ready_next;
+    end
+  end
+
+  // Same reset as the lane buffers' ready copies
+  always_ff @(posedge clk) begin
+    if (!early_rst_n || !rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
     end
   end
 
@@ -753,6 +898,7 @@ module vsu_tile_ctrl
     if (rst_n && checks_on) begin
       assert (!(input_valid && (queue_count == 4'(DEPTH)) && !queue_pop));
       assert (!(accept && (buffer_count == 2'd3)));
+      assert (!(active_load && active_valid && (active_left != 7'd0)));
     end
   end
 
