@@ -53,7 +53,8 @@ tile_output 0.70 [get_ports {east_tx_* west_tx_*}] $link_earliest
 
 # Spine
 # The spine register sits across the channel, so the inputs take the share of the link inputs. The reset keeps
-# 70% of the period inside because it fans out to every register of the tile.
+# 70% of the period inside for its fan-out to the tile's own reset register and to every lane's ready and
+# valid registers.
 tile_input  0.50 [get_ports {ctl_valid ctl_desc*}]
 tile_input  0.30 [get_ports rst_n]
 tile_output 0.60 [get_ports {done_pass done_lane_error}]

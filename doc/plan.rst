@@ -240,7 +240,12 @@ The spine has three register stages each way. The first two are shared by
 each pair of tiles and are spread along the row towards it, and the third
 sits beside each tile. The synchronized core reset follows the same stages,
 each with a reset register of its own, so that no reset wire spans more
-than one stage, and only valids and hop codes are reset.
+than one stage, and only valids and hop codes are reset. The reset's third
+stage is the tile's own first register. The tile's reset input clears its
+lane ready and valid registers a cycle ahead of the rest of the tile, and
+the sequencer and the tracker clear their ready and credit registers from a
+copy of the top's reset one stage ahead, so that no port takes a transfer
+at an edge at which the logic behind it is reset.
 
 6 Ports and budgets
 ===================
@@ -320,7 +325,9 @@ Clock             Period     Modes       Use
 ================  =========  ==========  =====================================
 
 The uncertainty is 20 ps for setup and 8 ps for hold, with a 5% derate on
-cells and nets, early and late. The skew targets in the functional mode are
+cells and nets, early and late. The tile's timing views are written with the
+tile's derates on, so their arcs and their setup and hold checks carry the
+tile's own OCV, and the top derates no tile a second time. The skew targets in the functional mode are
 60 ps within a tile and 120 ps across the unit.
 
 Each tile pair has a clock mux, selected by ``test_mode``, and the top has
@@ -490,9 +497,9 @@ and scan pins.
 
 Tiles route on M1 to M6 and the top on M1 to M7. Each tile has its own grid
 up to M6. The top's grid rises through M7 to M8 and M9, fed from a bump
-array at 50 um pitch: each rail's bumps stand in columns 50 um apart, the
-two rails' columns 25 um apart, in rows 50 um apart, and each bump's pad,
-16 um wide, lands on the M9 straps of its rail beneath it. M8 and M9 carry
+array at 50 um pitch: one bump stands on each site, VDD and VSS alternate
+along rows and columns, and each bump's pad, 16 um wide, lands on the M9
+straps of its rail beneath it. M8 and M9 carry
 no signal and are dense meshes of 1.6 um straps, a pair every 5.556 um
 (nine to a bump pitch). M7 runs at a pair every 10.8 um in the spine and
 the leg, where the top also routes signals on it, and every 2.7 um over

@@ -23,9 +23,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The top applies its own 5% derates to the view, so the tile's are taken off here. Left on, they made the
-# view's setup and hold checks and its minimum period 5% long before the top derated them again.
-unset_timing_derate
+# The tile's 5% derates stay on, so that the view's arcs and its setup and hold checks carry the tile's
+# own OCV. The top sets no further cell derate on the tiles.
 
 source $kit_rc
 if {[file exists $build/$stage.spef]} {

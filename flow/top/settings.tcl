@@ -35,9 +35,11 @@ set routing_layers        M1-M7
 set routing_signal_layers M2-M7
 
 # Power grid
-# M1 to M6 as in the tiles. M7 at 10.8 um in the spine and the leg, where it carries signals too, and at
-# 2.7 um over the tiles, which take their supply from it; M8 and M9 a strap pair every 5.556 um, nine to a
-# bump pitch. The bumps' pads, 16 um wide, feed the M9 straps under them at three points each.
+# M1 to M6 of the tiles' widths, with M5 and M6 straps 5.4 um apart (the tiles' M5 straps are 3.6 um apart).
+# M7 at 10.8 um in the spine and the leg, where it carries signals too, and at 2.7 um over the tiles, which
+# take their supply from it; M8 and M9 a strap pair every 5.556 um, nine to a bump pitch. One bump stands on
+# each site of a 50 um array, VDD and VSS alternating, and its pad, 16 um wide, feeds the M9 straps of its
+# rail under it at three points each.
 set grid_rail_width      0.018
 set grid_m5_width        0.120
 set grid_m5_spacing      0.072
