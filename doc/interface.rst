@@ -36,6 +36,10 @@ VLMAX                         m x VLEN / SEW              256 to 16,384
 E                             64 / SEW, elements a word   1 to 8
 ============================  ==========================  ===========
 
+A build at 4 lanes a tile sets the Verilog define ``VSU_LANES_PER_TILE`` to 4
+for every source file. The tiles take their lane count from it, and the
+top's ``LANES_PER_TILE``, whose default follows it, must equal it.
+
 Element i of a register group lives in lane i mod N at slot i div N. A
 lane's stream is the concatenation of its slices of the group's registers,
 8 x W bytes a register, in register order. Slot t lies at byte offset
@@ -152,7 +156,8 @@ or if vd is not a multiple of m. An illegal operation is taken on the issue
 port and does nothing else: it takes no source beat and returns no
 destination beat. It sets ``ERROR.ILLEGAL`` and returns one credit with
 ``credit_error`` and ``credit_last`` high and ``credit_vd`` equal to its vd,
-in order with the credits of the operations around it.
+in order with the credits of the operations around it, at most 8 cycles
+after the later of its take and the credit before it.
 
 4 Lane streams
 ==============
@@ -176,7 +181,7 @@ word. Byte enables mark the bytes to be written (section 3.2).
 
 If ``lane_in_valid`` differs between the lanes of one tile in a cycle in
 which ``lane_in_ready`` is high, ``ERROR.LANE_SYNC`` is set. The results are
-then not defined.
+then not defined. A core reset returns the unit to defined operation.
 
 4.2 Alignment and beat slots
 ----------------------------
@@ -195,7 +200,10 @@ discards its last q source beats. A slide down takes and discards its first
 q source beats and returns its last q destination beats as zeros, with byte
 enables set by vstart and vl. A slide down funnels each source word with the
 next word of its lane's stream, and with zero after the group's last word,
-so it needs no extra slot. A segment shift at 64 lanes has q = 0.
+so it needs no extra slot. A segment shift at 64 lanes has q = 0. A segment
+shift with k >= G moves no word and takes m x W slots at S = 1. Segment
+shifts have no lead lanes. Discarded source beats take no launch and are
+taken one a cycle.
 
 In a slide up with H >= 2 (section 4.3) whose carry lanes have the byte
 offset r + SEW / 8 = 8, each carry lane takes every byte of a destination
@@ -234,14 +242,19 @@ cycles a register is not met for d > 8 (section 9).
 ---------------------
 
 The latency of a destination word counts from the cycle in which the later
-of the source words that supply its bytes is taken to the cycle in which
-``lane_out_valid`` presents it. A word that no source word supplies (vacated,
-or zero past the group) has no latency. The latency is at most 14 cycles for
-every word when the lanes present each beat as soon as ``lane_in_ready``
-allows and no earlier operation is still being paced. Every word reaches
-its lane a fixed number of cycles after its beat is launched into the ring,
-so words never overtake each other at a lane, and operations follow each
-other with no wait beyond the spacing of section 4.3.
+of the source words that supply its bytes is taken, counting every byte that
+the operation maps from a source element, written or not, to the cycle in
+which ``lane_out_valid`` presents it. A word that no source word supplies
+(vacated, or zero past the group) has no latency. The latency is at most 14
+cycles for every word when the lanes present each beat as soon as
+``lane_in_ready`` allows and no earlier operation is still being paced (an
+earlier operation is being paced while it has beat slots left and has
+S > 1, q > 0 or lead lanes). Every word reaches its lane a fixed number of
+cycles after its beat is launched into the ring, so words never overtake
+each other at a lane. An operation taken at least 16 cycles before the
+previous operation's last beat slot follows it with no wait beyond the
+spacing of section 4.3, unless illegal operations hold the tracker's places
+(section 5).
 
 5 Credits
 =========
@@ -251,12 +264,14 @@ register. Each pass returns one credit, in pass order, with ``credit_vd``
 equal to vd plus the pass index and ``credit_last`` high on the last pass.
 ``credit_valid`` is a one-cycle pulse. It rises no earlier than the cycle
 after the pass's last word has been presented on every lane. It rises at
-most 8 cycles after that cycle, plus one cycle for each credit that is given
-An illegal operation returns one credit (section 3.3).
+most 8 cycles after that cycle, plus one cycle for each other credit given in
+that time. An illegal operation returns one credit (section 3.3).
 
-The hazard tracker holds up to 8 passes. An operation is taken only while
-the tracker has room for its first pass and fewer than 8 legal operations
-have been taken without their last credit. The further passes of an
+An operation is taken only while fewer than 8 legal operations have been
+taken without their last credit. Each pass, and each illegal operation,
+holds one of the hazard tracker's 8 places until its credit, and an
+operation starts once its first pass has a place, so illegal operations can
+hold back the legal operation behind them. The further passes of an
 operation enter the tracker as earlier passes are credited, so more than 8
 passes can be waiting for credit while the operations stream.
 
@@ -284,8 +299,9 @@ The fields have the following meaning.
 
 - ``CTRL.ISSUE_EN``: while it is 0, ``issue_ready`` is low. Operations
   already taken finish normally.
-- ``STATUS.BUSY``: passes are in flight. ``STATUS.PASSES``: their number,
-  0 to 8. ``STATUS[16]``: the value of ``ISSUE_EN`` that the core applies.
+- ``STATUS.PASSES``: the passes held in the hazard tracker, illegal
+  operations included, 0 to 8. ``STATUS.BUSY`` is set while it is not 0.
+  ``STATUS[16]``: the value of ``ISSUE_EN`` that the core applies.
 - ``ERROR``: sticky flags, cleared by writing 1. ``ILLEGAL`` is set by an
   illegal operation, ``LANE_SYNC`` by unequal ``lane_in_valid`` (section
   4.1).
@@ -293,7 +309,8 @@ The fields have the following meaning.
   ``CREDIT_COUNT`` counts credits. Both wrap at 2\ :sup:`32`, and any write
   clears them.
 
-Unmapped offsets read as zero and ignore writes.
+Unmapped offsets read as zero and ignore writes. Bits not listed read as
+zero and ignore writes.
 
 6.2 Transfers
 -------------
@@ -323,7 +340,11 @@ ERROR write 1 in the cycle a flag is set      the new event wins and the flag st
 Counter write in the cycle it counts          the clear acts first, the event is counted, so
                                               the counter reads 1
 Core register access during core reset        ERROR response, no effect (section 7)
-Core reset while an access waits              ERROR response, no effect, no later effect
+Core reset while an access waits              ERROR response and no effect, or OKAY within 7
+                                              ``hclk`` cycles of the fall of ``rst_n`` if the
+                                              core applied the access before its reset took
+                                              hold; the reset then returns the register to
+                                              its reset value
 Issue during core reset                       not taken, since ``issue_ready`` is low
 Illegal operation between legal ones          one error credit in order, no lane beats
 Source beat before its operation is issued    not taken until the operation arrives
@@ -336,16 +357,22 @@ Each clock domain has its own reset, and each can be applied alone.
 
 The core reset (``rst_n`` held low for at least 8 ``clk`` cycles) returns the pass sequencer, the hazard
 tracker, the tiles, the ring and the core registers (CTRL, ERROR and the
-counters) to their reset values. Operations in flight are discarded, with no
-further credit and no further lane word. ``issue_ready``, ``lane_in_ready``,
-``lane_out_valid`` and ``credit_valid`` are low during the reset and until
-the synchronized reset has been released in every tile, which takes at most
-8 ``clk`` cycles after ``rst_n`` rises. An operation held on the issue port
-from the first cycle after ``rst_n`` rises is taken once ``issue_ready``
-rises. The fabric keeps working. An access to a core register ends with an ERROR
+counters) to their reset values. Counting as edge 1 the first rising edge of
+``clk`` that samples ``rst_n`` low, the ports take no transfer from edge 6
+on, and ``issue_ready``, ``lane_in_ready``, ``lane_out_valid`` and
+``credit_valid`` are low from edge 6. Operations and source beats taken
+before then are discarded with the operations in flight, with no further
+credit and no further lane word. The outputs stay low during the reset and
+until the synchronized reset has been released in every tile, which takes at
+most 8 ``clk`` cycles after ``rst_n`` rises. ``issue_ready`` rises at most 8
+``clk`` cycles after ``rst_n`` rises, and an operation held on the issue port
+from the first cycle after ``rst_n`` rises is taken then. The fabric keeps working. An access to a core register ends with an ERROR
 response while the core is in reset and until the end of the reset has
 been seen in the fabric domain, which takes at most 8 ``hclk`` cycles
-after ``rst_n`` rises. The handshake relies on ``clk`` running at least
+after ``rst_n`` rises. An access that waits when ``rst_n`` falls ends as
+given in section 6.3, since the core applies an access until its
+synchronized reset takes hold, at most 6 ``clk`` cycles after the fall, and
+the acknowledge then takes up to 3 ``hclk`` cycles to end the transfer. The handshake relies on ``clk`` running at least
 twice as fast as ``hclk``.
 
 The fabric reset (``ahb_hresetn`` low for at least one ``hclk`` cycle) resets only the AHB-Lite slave. A
