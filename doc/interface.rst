@@ -358,9 +358,9 @@ Each clock domain has its own reset, and each can be applied alone.
 The core reset (``rst_n`` held low for at least 8 ``clk`` cycles) returns the pass sequencer, the hazard
 tracker, the tiles, the ring and the core registers (CTRL, ERROR and the
 counters) to their reset values. Counting as edge 1 the first rising edge of
-``clk`` that samples ``rst_n`` low, the ports take no transfer from edge 6
+``clk`` that samples ``rst_n`` low, the ports take no transfer from edge 7
 on, and ``issue_ready``, ``lane_in_ready``, ``lane_out_valid`` and
-``credit_valid`` are low from edge 6. Operations and source beats taken
+``credit_valid`` are low from edge 7. Operations and source beats taken
 before then are discarded with the operations in flight, with no further
 credit and no further lane word. The outputs stay low during the reset and
 until the synchronized reset has been released in every tile, which takes at
@@ -371,7 +371,7 @@ response while the core is in reset and until the end of the reset has
 been seen in the fabric domain, which takes at most 8 ``hclk`` cycles
 after ``rst_n`` rises. An access that waits when ``rst_n`` falls ends as
 given in section 6.3, since the core applies an access until its
-synchronized reset takes hold, at most 6 ``clk`` cycles after the fall, and
+synchronized reset takes hold, at most 7 ``clk`` cycles after the fall, and
 the acknowledge then takes up to 3 ``hclk`` cycles to end the transfer. The handshake relies on ``clk`` running at least
 twice as fast as ``hclk``.
 

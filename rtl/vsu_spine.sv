@@ -84,10 +84,9 @@ module vsu_spine #(
   // Tile stages
   // --------------------------------------------------------------------------
 
-  // The last stage of every pipeline sits at its tile's north edge. The
-  // tile's reset stage is its own first register, so the tile takes the
-  // reset from the group stage and clears its lane ready and valid registers
-  // a cycle ahead of its logic.
+  // The last stage of every pipeline sits at its tile's north edge. The tile
+  // adds a reset stage of its own, so that its rst_n clears its lane ready
+  // and valid registers a cycle ahead of its logic.
   logic [TILES-1:0]                 tile_reset;
   logic [TILES-1:0]                 tile_valid;
   logic [TILES-1:0][CTL_WIDTH-1:0]  tile_desc;
@@ -111,7 +110,7 @@ module vsu_spine #(
       tile_desc[tile] <= group_desc_last[GROUP];
     end
 
-    assign tile_rst_n[tile]                           = group_reset[GROUP][GROUP_STAGES];
+    assign tile_rst_n[tile]                           = tile_reset[tile];
     assign tile_ctl_valid[tile]                       = tile_valid[tile];
     assign tile_ctl_desc[tile*CTL_WIDTH +: CTL_WIDTH] = tile_desc[tile];
   end
@@ -166,18 +165,19 @@ module vsu_spine #(
   // Reset of the top's own core logic
   // --------------------------------------------------------------------------
 
-  // Released in the same cycle as the tiles' resets. The early copy, one
-  // stage ahead, clears the registers behind the core's ports.
-  logic [STAGES-1:0] core_reset_pipe;
+  // Released in the same cycle as the tiles' logic, one stage after their
+  // rst_n. The early copy, one stage ahead, clears the registers behind the
+  // core's ports.
+  logic [STAGES:0] core_reset_pipe;
 
   always_ff @(posedge clk) begin
     core_reset_pipe[0] <= rst_n;
-    for (int stage = 1; stage < STAGES; stage++) begin
+    for (int stage = 1; stage <= STAGES; stage++) begin
       core_reset_pipe[stage] <= core_reset_pipe[stage-1];
     end
   end
 
-  assign core_rst_n       = core_reset_pipe[STAGES-1];
-  assign core_early_rst_n = core_reset_pipe[STAGES-2];
+  assign core_rst_n       = core_reset_pipe[STAGES];
+  assign core_early_rst_n = core_reset_pipe[STAGES-1];
 
 endmodule

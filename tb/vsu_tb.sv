@@ -14,7 +14,7 @@ module vsu_tb;
   localparam int LATENCY_LIMIT   = 14;
   localparam int RESET_GRACE     = 8;
   localparam int RESET_CYCLES    = 8;
-  localparam int RESET_TAKE_EDGE = 6;
+  localparam int RESET_TAKE_EDGE = 7;
   localparam int MAX_PASSES      = 8;
   localparam int MAX_OPERATIONS  = 8;
   localparam int STALL_LIMIT     = 3000;
@@ -1871,10 +1871,19 @@ module vsu_tb;
   // Run: ports in the core reset
   // ---------------------------------------------------------------------------
   // rst_n falls at a falling edge of clk, so the synchronizer's first flop
-  // takes it at the next rising edge, counted as edge 1. The two synchronizer
-  // flops and the three reset stages of the spine assert the reset of the
-  // sequencer and the tiles at edge 6. Transfers before then are discarded with
-  // the work in flight.
+  // takes it at the next rising edge, counted as edge 1. The ports take nothing
+  // from edge 7 on (interface, section 7). Transfers before then are discarded
+  // with the work in flight.
+  //
+  // The rule behind the count is that no port takes a transfer at an edge at
+  // which the logic behind it is reset. That reset is inside the unit, so the
+  // run reads it by name: the sequencer's and each tile control's reset input.
+  function automatic logic [7:0] tile_logic_reset_n();
+    return {dut.u_tile_7.u_ctrl.rst_n, dut.u_tile_6.u_ctrl.rst_n, dut.u_tile_5.u_ctrl.rst_n,
+            dut.u_tile_4.u_ctrl.rst_n, dut.u_tile_3.u_ctrl.rst_n, dut.u_tile_2.u_ctrl.rst_n,
+            dut.u_tile_1.u_ctrl.rst_n, dut.u_tile_0.u_ctrl.rst_n};
+  endfunction
+
   task automatic run_reset_ports();
     int last_taken;
     int taken_issue;
@@ -1901,6 +1910,14 @@ module vsu_tb;
         taken_lane  += lane_taken;
         if ((issue_taken || lane_taken) && edge_count > last_taken)
           last_taken = edge_count;
+        if (issue_taken && dut.u_pass_seq.rst_n !== 1'b1)
+          fail($sformatf("core reset: an operation is taken at edge %0d after rst_n fell, at which the sequencer is reset",
+                         edge_count));
+        for (int tile = 0; tile < 8; tile++)
+          if ((lane_in_valid[tile*LANES_PER_TILE +: LANES_PER_TILE] & lane_in_ready[tile*LANES_PER_TILE +: LANES_PER_TILE]) !== '0
+              && tile_logic_reset_n()[tile] !== 1'b1)
+            fail($sformatf("core reset: tile %0d takes a source beat at edge %0d after rst_n fell, at which its control is reset",
+                           tile, edge_count));
         if (edge_count >= RESET_TAKE_EDGE
             && (issue_ready !== 1'b0 || lane_in_ready !== '0 || lane_out_valid !== '0 || credit_valid !== 1'b0))
           fail($sformatf("core reset, inputs held %0d cycles before it: edge %0d after rst_n fell has issue_ready %b lane_in_ready %b lane_out_valid %h credit_valid %b",
