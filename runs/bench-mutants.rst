@@ -124,3 +124,29 @@ mutant with the pulse of one cycle. There tile 1 alone raises
 ``signoff run signoff/scilla_vsu.toml --only bench`` on this bench passed
 16 of 16 items in 118 s with its build, and its 12 runs simulated for
 10.0 s.
+
+Mutant run on RTL 7781b7b
+=========================
+
+``signoff run signoff/scilla_vsu.toml --only mutants,coverage -j 4`` on the
+RTL of commit 7781b7b (streaming register groups, lane ready by the word's
+own operation, ports closed before reset) with the bench of fc12767 passed
+all four items in 891 s. The bench caught 27 of 30 mutants over all modules
+(bar 85%) and 19 of 20 in control logic (bar 70%), and covered 98.5% of
+lines and 98.6% of branches. Three survivors are those of the tables above:
+the spine's ``stage_reset[2]`` in ``u_spine.g_done[4]``, the queue write of
+``u_tile_6``, and the lost reset of ``input_valid`` in tile 1, which the
+tile's own reset register ``logic_rst_n`` now drives. The fourth is new.
+
+==================================================  =================================================
+Survivor                                            Reason no output changes
+==================================================  =================================================
+``vsu_tile_ctrl.sv`` line 716, ``early_count[1]``   the mutated sum is read only for the outcome in
+stuck at 0 in ``u_tile_5.u_ctrl.g_ready[1]``        which a word is taken and the slot does not
+                                                    advance; with two early words held the active
+                                                    operation is in its last unpaced slot, which
+                                                    always advances
+==================================================  =================================================
+
+The reason for the new survivor rests on reading the ready logic, not on a
+proof or a monitor in the bench, and is listed as a weakness of the bench.
