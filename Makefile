@@ -16,7 +16,7 @@ SIGNOFF  ?= signoff
 PYTHON   ?= python3
 CI_OUT   := build/ci
 
-.PHONY: all place model model-test cases xprop bench-lanes4 equiv-tile equiv-top \
+.PHONY: all place model model-test cases xprop bench-lanes4 bench-lanes8 equiv-tile equiv-top \
         ci ci-function ci-flow ci-early ci-checks ci-equiv
 
 all: place
@@ -53,23 +53,24 @@ xprop:
 	tail -1 build/xprop/sim.log
 
 # ----------------------------------------------------------------------------
-# Testbench at 4 lanes a tile
+# Testbench in the four-state simulator, at 8 and at 4 lanes a tile
 # ----------------------------------------------------------------------------
 
-# Every run of tb/runs.txt on the unit built with LANES_PER_TILE = 4, in about 15 s
-BENCH4_OUT := build/bench_lanes4
+# Every run of tb/runs.txt, with the RTL's own assertions on, which the sign-off bench does not compile.
+# A run passes only if it ends in BENCH PASS and the simulator exits 0. About 15 s at 4 lanes.
+BENCH_SIM_OUT := build/bench_sim
 
-bench-lanes4:
-	@mkdir -p $(BENCH4_OUT)
-	echo +define+VSU_LANES_PER_TILE=4 > $(BENCH4_OUT)/files.f
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> $(BENCH4_OUT)/files.f
-	echo tb/models/ICGx1_ASAP7_75t_R.sv >> $(BENCH4_OUT)/files.f
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(BENCH4_OUT)/files.f
+bench-lanes4 bench-lanes8: bench-lanes%:
+	@mkdir -p $(BENCH_SIM_OUT)/lanes$*
+	echo +define+VSU_LANES_PER_TILE=$* > $(BENCH_SIM_OUT)/lanes$*/files.f
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> $(BENCH_SIM_OUT)/lanes$*/files.f
+	echo tb/models/ICGx1_ASAP7_75t_R.sv >> $(BENCH_SIM_OUT)/lanes$*/files.f
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(BENCH_SIM_OUT)/lanes$*/files.f
 	@failed=0; while read -r run; do \
-	    log=$(BENCH4_OUT)/$$(echo "$$run" | tr -d '+' | tr ' ,=' '___').log; \
-	    timeout 300 $(RUN_SIM4) $(BENCH4_OUT)/files.f --top vsu_tb $$run > $$log 2>&1; \
-	    if tail -1 $$log | grep -q '^BENCH PASS'; then echo "pass  $$run"; \
-	    else echo "FAIL  $$run  ($$log)"; failed=1; fi; \
+	    log=$(BENCH_SIM_OUT)/lanes$*/$$(echo "$$run" | tr -d '+' | tr ' ,=' '___').log; \
+	    timeout 300 $(RUN_SIM4) $(BENCH_SIM_OUT)/lanes$*/files.f --top vsu_tb $$run > $$log 2>&1; status=$$?; \
+	    if [ $$status = 0 ] && tail -1 $$log | grep -q '^BENCH PASS'; then echo "pass  $$run"; \
+	    else echo "FAIL  $$run  (exit $$status, $$log)"; failed=1; fi; \
 	done < tb/runs.txt; test $$failed = 0
 
 # ----------------------------------------------------------------------------
@@ -100,7 +101,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-flow
 	$(MAKE) ci-early ci-checks ci-equiv
 
-ci-function: model-test cases xprop bench-lanes4
+ci-function: model-test cases xprop bench-lanes8 bench-lanes4
 	$(SIGNOFF) run signoff/scilla_vsu.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/scilla_vsu
 	$(SIGNOFF) run signoff/vsu_tile.toml --only lock,design,bench --out $(CI_OUT)/vsu_tile
 

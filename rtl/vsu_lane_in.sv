@@ -50,6 +50,19 @@ module vsu_lane_in (
   assign in_ready = ready_q;
   assign accept   = ready_q & in_valid;
 
+  // No word is taken at an edge at which the tile's logic is reset, once a
+  // reset has been seen; before it the registers can hold any value.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (rst_n || !accept);
+    end
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------

@@ -419,4 +419,11 @@ module vsu_pass_seq
     end
   end
 
+  // No operation is taken at an edge at which the sequencer is reset.
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (rst_n || !(issue_valid && issue_ready));
+    end
+  end
+
 endmodule

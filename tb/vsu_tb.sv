@@ -1876,13 +1876,8 @@ module vsu_tb;
   // with the work in flight.
   //
   // The rule behind the count is that no port takes a transfer at an edge at
-  // which the logic behind it is reset. That reset is inside the unit, so the
-  // run reads it by name: the sequencer's and each tile control's reset input.
-  function automatic logic [7:0] tile_logic_reset_n();
-    return {dut.u_tile_7.u_ctrl.rst_n, dut.u_tile_6.u_ctrl.rst_n, dut.u_tile_5.u_ctrl.rst_n,
-            dut.u_tile_4.u_ctrl.rst_n, dut.u_tile_3.u_ctrl.rst_n, dut.u_tile_2.u_ctrl.rst_n,
-            dut.u_tile_1.u_ctrl.rst_n, dut.u_tile_0.u_ctrl.rst_n};
-  endfunction
+  // which the logic behind it is reset. That reset is inside the unit, where
+  // the sequencer's and the lane buffers' own assertions check it in this run.
 
   task automatic run_reset_ports();
     int last_taken;
@@ -1910,14 +1905,6 @@ module vsu_tb;
         taken_lane  += lane_taken;
         if ((issue_taken || lane_taken) && edge_count > last_taken)
           last_taken = edge_count;
-        if (issue_taken && dut.u_pass_seq.rst_n !== 1'b1)
-          fail($sformatf("core reset: an operation is taken at edge %0d after rst_n fell, at which the sequencer is reset",
-                         edge_count));
-        for (int tile = 0; tile < 8; tile++)
-          if ((lane_in_valid[tile*LANES_PER_TILE +: LANES_PER_TILE] & lane_in_ready[tile*LANES_PER_TILE +: LANES_PER_TILE]) !== '0
-              && tile_logic_reset_n()[tile] !== 1'b1)
-            fail($sformatf("core reset: tile %0d takes a source beat at edge %0d after rst_n fell, at which its control is reset",
-                           tile, edge_count));
         if (edge_count >= RESET_TAKE_EDGE
             && (issue_ready !== 1'b0 || lane_in_ready !== '0 || lane_out_valid !== '0 || credit_valid !== 1'b0))
           fail($sformatf("core reset, inputs held %0d cycles before it: edge %0d after rst_n fell has issue_ready %b lane_in_ready %b lane_out_valid %h credit_valid %b",
