@@ -66,7 +66,9 @@ set grid_m8_resistance   8.4e-3
 set grid_m9_resistance   8.9e-3
 set bump_pitch           50.0
 set bump_feed_offsets    {-6.0 0.0 6.0}
-set bump_first_x         12.5
+# The first column lies midway between a VDD and a VSS strap of M9, so that each bump's pad spans three
+# straps of its own rail, whichever rail it carries.
+set bump_first_x         13.889
 set bump_pad             16.0
 
 # Scan
