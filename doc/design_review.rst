@@ -126,9 +126,16 @@ floorplan, S9 from its first routed run, and S10 from the study of S7.
        ``shift_clk1`` breaks hold on the links between tile pairs, while
        sign-off sees them together.
      - serious
-     - Open. The tester must align the capture edges; the shortfall is
-       listed as a miss.
-     - None yet (listed in ``signoff/pending``).
+     - Open. The interface bounds the skew between any two pair clocks in
+       capture at 20 ps (``doc/interface.rst``, section 8), which the
+       capture constraints add as uncertainty on every path between pair
+       clocks. The requirements ask only that capture pulse all four clocks
+       together, so 100 ps is not designed out.
+     - Flat timing of capture at FF on run top-h22: every tile input keeps
+       at least -0.3 ps of hold (lane inputs of tile 4, counted on
+       ``shift_clk0``); the links between pairs were not reported apart
+       from the other tile inputs. Listed in ``signoff/pending``
+       (``scilla_vsu_capture_skew``).
    * - S3
      - Slide down by 128 at SEW 64: the alignment rule and the zero rule
        disagree on the last two beats.

@@ -63,11 +63,15 @@ top-h18    fd97732     scilla_vsu  final       -246.6    -1,030,243   -11.3     
 top-h19    bfed9ad     scilla_vsu  final       -247.2    -721,500     -8.8      22        0            11,480 own
 top-h20    f1e159d+    scilla_vsu  final       -248.5    -859,905     -8.3      22        0            11,672 own
 top-h21    c1aaf58     scilla_vsu  final       -235.2    -815,636     -16.8     49        0            11,468 own
+top-h22a   6c7cefa+    scilla_vsu  final       -259.9    -765,327     -10.5     27        0            11,356 own
+tile-b9    a065d9b     vsu_tile    final       -42.9     -14,198      +0.5      \-        0            7,737
+top-h22    a065d9b     scilla_vsu  final       -284.4    -815,942     -8.9      21        0            11,452 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
 ``tile-route.rst``, ``tile-hold.rst``, ``tile-links.rst``, ``top-p1.rst``,
 ``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst``,
-``tile-grid.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
-the settings of the run's record, which the next commit changed; a minus sign, a commit that a later one took back. The
+``tile-grid.rst``, ``repairs.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
+the settings of the run's record, which the next commit changed; a minus sign, a commit that a later one took back.
+Run top-h22a is commit 6c7cefa's flow on the RTL before the repairs (``repairs.rst``). The
 testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.
