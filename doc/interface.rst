@@ -355,25 +355,26 @@ Source beat before its operation is issued    not taken until the operation arri
 
 Each clock domain has its own reset, and each can be applied alone.
 
-The core reset (``rst_n`` held low for at least 8 ``clk`` cycles) returns the pass sequencer, the hazard
-tracker, the tiles, the ring and the core registers (CTRL, ERROR and the
-counters) to their reset values. Counting as edge 1 the first rising edge of
-``clk`` that samples ``rst_n`` low, the ports take no transfer from edge 7
-on, and ``issue_ready``, ``lane_in_ready``, ``lane_out_valid`` and
-``credit_valid`` are low from edge 7. Operations and source beats taken
-before then are discarded with the operations in flight, with no further
-credit and no further lane word. The outputs stay low during the reset and
-until the synchronized reset has been released in every tile, which takes at
-most 8 ``clk`` cycles after ``rst_n`` rises. ``issue_ready`` rises at most 8
-``clk`` cycles after ``rst_n`` rises, and an operation held on the issue port
-from the first cycle after ``rst_n`` rises is taken then. The fabric keeps working. An access to a core register ends with an ERROR
-response while the core is in reset and until the end of the reset has
-been seen in the fabric domain, which takes at most 8 ``hclk`` cycles
-after ``rst_n`` rises. An access that waits when ``rst_n`` falls ends as
-given in section 6.3, since the core applies an access until its
+The core reset (``rst_n`` held low for at least 8 ``clk`` cycles) returns
+the pass sequencer, the hazard tracker, the tiles, the ring and the core
+registers (CTRL, ERROR and the counters) to their reset values. Counting
+from the first rising edge of ``clk`` that samples ``rst_n`` low, the ports
+take no transfer from the seventh edge on, and ``issue_ready``,
+``lane_in_ready``, ``lane_out_valid`` and ``credit_valid`` are low from that
+edge. Operations and source beats taken before then are discarded with the
+operations in flight, with no further credit and no further lane word. The
+outputs stay low during the reset and until the synchronized reset has been
+released in every tile, which takes at most 8 ``clk`` cycles after ``rst_n``
+rises. ``issue_ready`` rises at most 8 ``clk`` cycles after ``rst_n`` rises,
+and an operation held on the issue port from the first cycle after ``rst_n``
+rises is taken then. The fabric keeps working. An access to a core register
+ends with an ERROR response while the core is in reset and until the end of
+the reset has been seen in the fabric domain, which takes at most 8 ``hclk``
+cycles after ``rst_n`` rises. An access that waits when ``rst_n`` falls ends
+as given in section 6.3, since the core applies an access until its
 synchronized reset takes hold, at most 7 ``clk`` cycles after the fall, and
-the acknowledge then takes up to 3 ``hclk`` cycles to end the transfer. The handshake relies on ``clk`` running at least
-twice as fast as ``hclk``.
+the acknowledge then takes up to 3 ``hclk`` cycles to end the transfer. The
+handshake relies on ``clk`` running at least twice as fast as ``hclk``.
 
 The fabric reset (``ahb_hresetn`` low for at least one ``hclk`` cycle) resets only the AHB-Lite slave. A
 transfer in progress is dropped; a write to a core register that was
@@ -410,7 +411,7 @@ are timed against the common capture edge, as the lane ports are against
 The chains stay inside their level. Each tile has 11 chains, on
 ``scan_in[11t + 10 : 11t]`` for tile t, and the top's own logic has 4
 chains on ``scan_in[91:88]``, so the ports are 92 bits wide. Every chain
-holds 946 to 951 flops. The chain definitions are delivered
+holds 953 to 955 flops. The chain definitions are delivered
 with the scan netlists.
 
 9 Known limits
