@@ -810,3 +810,105 @@ fields' hold in the test modes grows from 28.2 to 35.4 ps. The verdict's
 one failed check, ir, failed on its pending row alone. The second run's
 drc and routing checks had not reported when this pass ended; drc's
 windows (531 cut from the GDS) were being read.
+
+15 Tile-b9 and top-h22
+======================
+
+15.1 Top-h21's second run
+-------------------------
+
+The second run on top-h21 (``--only drc,lvs,routing``, section 14.3) went
+on to pass its routing check, 5 of 5 items. Its drc check had not reported
+when the machine was replaced, and no result of it is kept.
+
+15.2 Sign-off's timing of top-h22
+---------------------------------
+
+``signoff run signoff/scilla_vsu.toml --only slack,electrical -j 4`` on
+top-h22 (commit a065d9b's layout, with the tile-b9 views that keep the
+tile's derates) ran in 5,560 s::
+
+   PASS  electrical   19 of 19 items passed, 5559 s
+   OPEN  slack        48 of 54 items passed, 5560 s
+           fail setup/func/SS: -0.15608 ns, lane_in_valid[1] to u_tile_0/lane_in_valid[1];
+                3482 of 22776 endpoints miss, by 104.7 ns in all
+           fail setup/shift/SS: -1.1196 ns, lane_in_valid[25] to u_tile_3/lane_in_valid[1]
+           fail setup/shift/TT: -0.95288 ns
+           fail setup/shift/FF: -0.87529 ns
+           fail hold/shift/FF: -0.025618 ns, issue_offset[7] to u_pass_seq.a_offset[7]$_DFFE_PP_/D;
+                62 of 22867 endpoints miss
+           fail hold/capture/FF: -0.025618 ns, the same; 64 of 26684 endpoints miss
+
+Its worst slack by mode and corner, in ps, from the check's figures:
+
+=========  ======  =========  ========  ========  =========
+Mode       Corner  Setup      Hold      top-h21   top-h21
+                                        setup     hold
+=========  ======  =========  ========  ========  =========
+func       SS      -156.1     +24.9     -85.4     +16.1
+func       TT      +14.3      +15.1     +59.5     +10.5
+func       FF      +94.4      +5.8      +132.8    +2.6
+shift      SS      -1,119.6   +26.5     -1,068.2  +22.2
+shift      TT      -952.9     +4.5      -916.5    -4.5
+shift      FF      -875.3     -25.6     -843.7    -35.4
+capture    SS      +408.2     +26.5     met       \-
+capture    TT      +1,188.8   +4.5      met       -4.5
+capture    FF      +1,609.8   -25.6     met       -35.4
+=========  ======  =========  ========  ========  =========
+
+Functional setup at SS is decided by the lane inputs, as on top-h21, and
+misses by 70.7 ps more. The tile's view asks 228 ps of setup on
+``lane_in_valid[1]`` at SS, against 158 to 177 ps in the views of tile-b8,
+which were written without the tile's derates and before the lane ready
+logic was repaired. The test modes' hold misses on the issue fields fall
+from 35.4 to 25.6 ps, and those at TT now meet. Each failing item has its
+own row in ``signoff/pending``.
+
+15.3 Grid and IR of top-h22
+---------------------------
+
+``signoff run signoff/scilla_vsu.toml --only ir,grid -j 2`` passed the grid
+check, 7 of 7 items, in 2,635 s. Its ir check did not run: the bench that
+gives the activity did not build, because the copy of the testbench in the
+run's tree still read two internal resets by name, which the committed
+bench no longer does. A second run, ``--only ir -j 2``, on the same tree
+with the committed bench, passed in 5,914 s::
+
+   PASS  ir           2 of 2 items passed, 5914 s
+           drop/VDD pass 1.5594 % (at most 1.8), 10.9 mV at closure_repeater52040 (991.926, 76.95)
+           drop/VSS pass 1.6109 % (at most 1.8), 11.3 mV at closure_repeater51262 (986.958, 72.36)
+           note: static, with ideal supplies: VDD at the 387 points of power.sources;
+                 VSS at the 375 points of power.sources
+
+The top's drop meets its 1.8% share with 43 bumps a rail on the single
+50 um array, against 1.60% and 1.62% on top-h21 with about twice as many.
+
+15.4 Full sign-off of tile-b9
+-----------------------------
+
+``signoff run signoff/vsu_tile.toml -j 6`` on tile-b9 ended::
+
+   PASS  slack        45 of 45 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  sdc          29 of 29 items passed, 6226 s
+   FAIL  record       13 of 17 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+                bench_boundary_latency, bench_group_register_cycles
+           fail bench_far_register_cycles: 22.5, recorded as 21.2 (within 0.424)
+           fail cell_area_um2: 7692.6, recorded as 7536.9 (within 151)
+           fail synth_cells: 37621, recorded as 36763 (within 735)
+   SIGNOFF FAIL vsu_tile (not signed off): 26 passed; failed: record
+
+   figures: setup_slack_ns=0.023621 hold_slack_ns=0.002084 ir_drop_pct=0.3846 power_mw=39.735
+
+Every check but record passes. Record compares the figures with those of
+tile-b8 in ``runs/signoff.csv``: the repaired RTL adds 2.3% of synthesized
+cells and 2.1% of cell area, the bench's far-slide figure is that of its
+chain with two lead-lane slides, and two figures are new. A run with
+``--record`` would write them; none has been made, so the tile of tile-b9
+is not signed off. A first run on the same tree had failed its mutant and
+gate-level checks, whose bench did not build from a copy of the testbench
+that read internal resets by name; it was stopped and the run above made
+with the committed bench.
