@@ -2,8 +2,10 @@
 # ----------------------------------------------------------------------------
 # equiv.sh : equivalence of a level's last netlist with its RTL
 # ----------------------------------------------------------------------------
-# usage: [EQUIV_BLACKBOXES='M ...'] tools/equiv.sh TOP NETLIST OUTDIR RTL...
+# usage: [EQUIV_BLACKBOXES='M ...'] [EQUIV_HINTS=DIR] tools/equiv.sh TOP NETLIST OUTDIR RTL...
 # EQUIV_CLOCKS, EQUIV_CONSTANTS and EQUIV_EXTRA give a level with several clocks its job lines.
+# EQUIV_HINTS names the stages folder that synthesis wrote (gatesyn --stages); eqcheck takes its files as
+# hints for the search and believes nothing in them.
 set -euo pipefail
 
 top=$1
@@ -53,6 +55,19 @@ body = re.sub(r"\boutput\s+(\[[^\]]+\]\s*)?scan_out\s*;", lambda m: f"wire {m.gr
 open(target, "w").write(text[:start] + header + body)
 PY
 
+# Hints: a copy of the synthesis stages, each with the reference's box modules, which eqcheck needs to read a
+# stage that instances a box
+hint_line=""
+if [ -n "${EQUIV_HINTS:-}" ]; then
+    test -d "$EQUIV_HINTS" || { echo "EQUIVALENCE FAIL ($top): no stages folder $EQUIV_HINTS"; exit 1; }
+    rm -rf "$out/in/stages"
+    cp -r "$EQUIV_HINTS" "$out/in/stages"
+    if [ -s "$out/in/ref.v.boxes" ]; then
+        for stage in "$out"/in/stages/*.v; do cat "$out/in/ref.v.boxes" >> "$stage"; done
+    fi
+    hint_line="hints: ['in/stages']"
+fi
+
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$out/job.yaml" <<YAML
 input_paths:
@@ -67,6 +82,7 @@ coarse_cells: true
 clock: [${EQUIV_CLOCKS:-'clk'}]
 constants: {${EQUIV_CONSTANTS:-scan_en: 0}}
 ${EQUIV_EXTRA:-}
+${hint_line}
 budget_wall_s: 900
 report_json: 'report.json'
 log_file: 'eqcheck.log'
