@@ -80,25 +80,19 @@ bench-lanes4 bench-lanes8: bench-lanes%:
 TILE_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/vsu_tile.json'))['files']))")
 TOP_RTL_FILES  := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# The last netlist of each level's flow: each level's final stage. A difference fails. A proof of the top
-# that ends with no answer fails unless signoff/pending lists it.
+# The last netlist of each level's flow: each level's final stage, with the stages of its synthesis as
+# hints for the proof. Only a pass passes.
 equiv-tile: $(TILE_BUILD)/final.odb
 	@mkdir -p $(TILE_BUILD)/equiv
 	BUILD=$(TILE_BUILD) STAGE=final $(RUN_NETLIST) > $(TILE_BUILD)/logs/netlist.log 2>&1
-	$(RUN_EQUIV) vsu_tile $(TILE_BUILD)/equiv/final.v $(TILE_BUILD)/equiv/run $(TILE_RTL_FILES)
+	EQUIV_HINTS=$(TILE_BUILD)/stages $(RUN_EQUIV) vsu_tile $(TILE_BUILD)/equiv/final.v $(TILE_BUILD)/equiv/run $(TILE_RTL_FILES)
 
 equiv-top: $(TOP_BUILD)/final.odb
 	@mkdir -p $(TOP_BUILD)/equiv
 	BUILD=$(TOP_BUILD) STAGE=final $(RUN_NETLIST) > $(TOP_BUILD)/logs/netlist.log 2>&1
-	EQUIV_BLACKBOXES=vsu_tile EQUIV_CLOCKS="'clk', 'hclk'" EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" \
-	EQUIV_EXTRA="control_rule: off" $(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/final.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES) \
-	    > $(TOP_BUILD)/equiv/equiv.log 2>&1; status=$$?; cat $(TOP_BUILD)/equiv/equiv.log; \
-	if [ $$status -ne 0 ]; then \
-	    if grep -q '^EQUIVALENCE FAIL (scilla_vsu, exit 2)$$' $(TOP_BUILD)/equiv/equiv.log \
-	        && grep -q '^scilla_vsu_equiv ' signoff/pending; then \
-	        echo "OPEN  scilla_vsu_equiv: no answer on the top, listed in signoff/pending"; \
-	    else exit 1; fi; \
-	fi
+	EQUIV_BLACKBOXES=vsu_tile EQUIV_HINTS=$(TOP_BUILD)/stages EQUIV_CLOCKS="'clk', 'hclk'" \
+	EQUIV_CONSTANTS="scan_en: 0, test_mode: 0" EQUIV_EXTRA="control_rule: off" \
+	$(RUN_EQUIV) scilla_vsu $(TOP_BUILD)/equiv/final.v $(TOP_BUILD)/equiv/run $(TOP_RTL_FILES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
