@@ -155,7 +155,7 @@ module vsu_tb;
     if (errors >= 20) begin
       $display("too many errors");
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1, "bench failed");
     end
   endfunction
 
@@ -178,7 +178,7 @@ module vsu_tb;
     #(WATCHDOG_NS);
     fail("watchdog: run did not finish");
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "bench failed");
   end
 
   // ---------------------------------------------------------------------------
@@ -1722,6 +1722,25 @@ module vsu_tb;
     @(negedge clk);
     capture_pulses = 0;
     test_mode      = 0;
+
+    // two-word displacement behind a paced slide
+    // The slide up takes three words while its empty slots wait out the paced
+    // beat, so the third lane buffer entry is filled and later moved up. The
+    // slide down takes its two discarded beats inside the same wait.
+    for (int n = 0; n < 4; n++) begin
+      vsu_op earlier;
+      vsu_op later[3];
+      later[0] = make_op(SLIDE_UP, 3, 1, 1, 2 * LANES + 2, 0, 512, 2);
+      later[1] = make_op(SLIDE_UP, 0, 1, 1, 17 * LANES + 2, 0, 4096, 2);
+      later[2] = make_op(SLIDE_DOWN, 3, 0, 1, 2 * LANES + 2, 0, 256, 2);
+      foreach (later[i]) begin
+        earlier = make_op(n % 2, 3, 0, 1, LANES_PER_TILE + 4 + 8 * (n / 2), 0, 256, 0);
+        issue(earlier);
+        issue(later[i]);
+        wait_idle();
+        check_gap(earlier, later[i], 0);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2072,6 +2091,7 @@ module vsu_tb;
     end else begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
+      $fatal(1, "bench failed");
     end
     $finish;
   end
