@@ -150,3 +150,60 @@ stuck at 0 in ``u_tile_5.u_ctrl.g_ready[1]``        which a word is taken and th
 
 The reason for the new survivor rests on reading the ready logic, not on a
 proof or a monitor in the bench, and is listed as a weakness of the bench.
+
+Tile mutant run on tile-b9
+==========================
+
+The full sign-off run of the tile on tile-b9, rebuilt from commit af861fb,
+drew its mutants into ``u_tile_0`` of the unit's testbench. Its mutant check
+passed its bars, and five mutants survived:
+
+======  ============================================================  ============================
+Number  Change                                                        Outcome
+======  ============================================================  ============================
+10      ``vsu_tile_ctrl.sv`` line 739, ``phase_then == PHASE_A``      killed by the new slide-down
+        stuck at 0 in ``g_ready[1].limit``                            pairs of the corner group
+97      ``vsu_tile_ctrl.sv`` line 775, ``early_total == 2'd1``        no test, equivalent
+        inverted in ``g_ready[2].next_ready``
+105     ``vsu_lane_in.sv`` line 91, ``dequeue`` stuck at 0 as the     killed by the new slide-up
+        condition of ``entry1 <= entry2``                             pairs
+110     ``vsu_lane_in.sv`` line 95, ``accept && write_slot[2]``       killed by the new slide-up
+        stuck at 0                                                    pairs
+111     ``vsu_tile_ctrl.sv`` line 765, the phase B term of            no test, listed
+        ``final_phase`` stuck at 1 in ``g_ready[1]``
+======  ============================================================  ============================
+
+The bench had never filled the third entry of a lane's input buffer. A
+paced slide followed at once by a slide up with q = 2 fills it, because the
+later operation takes three words while its empty slots wait out the paced
+beat, and at m = 2 the third word feeds a funnelled beat. Twelve such pairs
+now end the corner group (``+test=corner``), each checked for its data and
+for the gap between first words. Each of mutants 10, 105 and 110, applied
+by hand to every tile (105 and 110 also to one lane alone), fails the
+corner run in the four-state simulator and in Verilator, with 4 to 20
+errors (for 10, a first word 16 cycles after the earlier operation's
+against 14). Without the mutation the 12 runs pass at 8 and 4 lanes a tile,
+and the sign-off bench check passes (16 of 16). The bench's figures are
+unchanged on every run.
+
+Mutant 97 can only act when a slot advances with no word taken, the next
+operation already owns an early word and the coming slot is the active
+operation's last. Early words are admitted only once the coming slot is
+among the last two, and a slot of the final phase whose own words are all
+taken never stalls, so the state cannot arise. This rests on reading
+lines 458 to 776 and on 16,000 random operations with lane gaps of 0 to
+45%, in which the mutated term never changed the ready output; no proof was
+run.
+
+Mutant 111 is reachable. In phase A, or in phase B with q > 0, an unpaced
+operation that has taken all its words admits the next operation's first
+source word up to three cycles early. Lane data, byte enables, credits
+and ``issue_ready`` are unchanged. In a directed trial the word was taken
+3 cycles sooner and its latency rose from 10 to 13 cycles, a case that the
+interface (section 4.4) exempts from the 14-cycle bound because the earlier
+operation still has slots to pace. No rule fixes the ready cycle there, so
+no test can kill it, and it is listed as a weakness of the bench.
+
+The sign-off run that drew these mutants used the bench before the new
+pairs, so its record holds the five survivors; the bench with the pairs
+has not been through the tile's mutant check.
