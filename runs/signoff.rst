@@ -912,3 +912,56 @@ is not signed off. A first run on the same tree had failed its mutant and
 gate-level checks, whose bench did not build from a copy of the testbench
 that read internal resets by name; it was stopped and the run above made
 with the committed bench.
+
+16 Rebuild, equivalence and the tile's record
+=============================================
+
+16.1 Rebuild
+------------
+
+Both levels were built again from commit af861fb on another machine at
+eight threads (``make final-tile views-tile sdc-tile``, then ``make
+final-top``). The flow gave tile-b9's figures (-42.9 ps and -14,198 ps of
+setup at SS, hold met, 7,737 um2) and top-h22's (-284.4 ps, -815,942 ps,
+-8.9 ps of hold at FF), so the runs below keep those names.
+
+16.2 Equivalence of the top
+---------------------------
+
+The top's proof of the repaired RTL had ended with no answer. It was run
+again on each netlist of the rebuilt top:
+
+=====================  ==========================================================
+Netlist                Result
+=====================  ==========================================================
+synthesis              equivalent, under a minute
+scan flops swapped     refused, since the scan inputs are open until the chains
+                       are stitched at placement
+placement              no answer after 900 s (no relation between the registers)
+placement, hints       equivalent in seconds
+final, hints           equivalent in 7 s
+=====================  ==========================================================
+
+The placed netlist differs from the synthesized one by 41,600 buffers,
+3,268 resized cells, three gates that repair rebuilt under new names, the
+stitched chains and two lockup latches, and the search found no pairing of
+the registers within its budget. Given the stages of the level's synthesis
+as hints, which the proof does not believe, it pairs them at once. A changed
+gate (a NOR2 made an OR2 in the top's placed netlist, an OAI22 made an AOI22
+in the tile's final netlist) still ends in a difference. ``make equiv-tile``
+and ``make equiv-top`` now give each proof its level's stages, and the top's
+proof fails again on anything but a pass.
+
+16.3 Tile record
+----------------
+
+``signoff run signoff/vsu_tile.toml -j 6 --record`` on the rebuilt tile-b9
+passed every check but record, which wrote the tile's 17 figures to
+``runs/signoff.csv`` and failed only on the pending row that excused it::
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row vsu_tile:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vsu_tile (not signed off): 26 passed; failed: record
+
+The row was removed and the file committed as the command wrote it.
