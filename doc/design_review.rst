@@ -126,16 +126,16 @@ floorplan, S9 from its first routed run, and S10 from the study of S7.
        ``shift_clk1`` breaks hold on the links between tile pairs, while
        sign-off sees them together.
      - serious
-     - Open. The interface bounds the skew between any two pair clocks in
-       capture at 20 ps (``doc/interface.rst``, section 8), which the
-       capture constraints add as uncertainty on every path between pair
-       clocks. The requirements ask only that capture pulse all four clocks
+     - The interface bounds the skew between any two pair clocks in capture
+       at 20 ps (``doc/interface.rst``, section 8), which the capture
+       constraints add as uncertainty on every path between pair clocks.
+       The requirements ask only that capture pulse all four clocks
        together, so 100 ps is not designed out.
-     - Flat timing of capture at FF on run top-h22: every tile input keeps
-       at least -0.3 ps of hold (lane inputs of tile 4, counted on
-       ``shift_clk0``); the links between pairs were not reported apart
-       from the other tile inputs. Listed in ``signoff/pending``
-       (``scilla_vsu_capture_skew``).
+     - Flat timing of capture at FF on run top-h22, with the 20 ps as
+       uncertainty: the worst link between pairs keeps +15.4 ps of hold
+       (tile 2 to tile 1), so the links hold up to about 35 ps of skew and
+       100 ps would break them by about 65 ps. The closure's links keep
+       +109.5 ps or more.
    * - S3
      - Slide down by 128 at SEW 64: the alignment rule and the zero rule
        disagree on the last two beats.

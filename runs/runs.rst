@@ -73,5 +73,7 @@ The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
 ``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst``,
 ``tile-grid.rst``, ``repairs.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
 the settings of the run's record, which the next commit changed; a minus sign, a commit that a later one took back.
-Run top-h22a is commit 6c7cefa's flow on the RTL before the repairs (``repairs.rst``). The
+Run top-h22a is commit 6c7cefa's flow on the RTL before the repairs (``repairs.rst``). Runs tile-b9 and top-h22 were
+built again from commit af861fb on another machine at eight threads and gave the same figures
+(``signoff.rst``, section 16). The
 testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.

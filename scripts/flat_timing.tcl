@@ -290,6 +290,48 @@ foreach {where kind} $classes {
 
 progress "boundaries reported"
 
+# Links between pairs
+# Capture mode, flat: the ring links whose ends run on two pair clocks, each direction on its own. The
+# slack already takes the constraints' tester skew between the pair clocks, so the skew that a link
+# tolerates is its hold slack plus that skew.
+set pair_links [expr {$mode eq "capture" && $level eq "flat"}]
+if {$pair_links} {
+    section "pair links"
+    puts $report [format "%-8s %-8s %10s %10s   %s" from to setup hold "worst hold path"]
+    # Tile 2g + 1 sends east to tile 2g + 2 into its west receive pins, and that tile answers west into
+    # the east receive pins. The closure's eastbound registers run on pair 1's clock and its westbound ones
+    # on pair 2's, so each of its four links crosses pairs.
+    set links {}
+    foreach {from to} {1 2  3 4  5 6} {
+        lappend links u_tile_$from u_tile_$to "u_tile_$from/east_tx_* u_tile_$to/west_rx_*"
+        lappend links u_tile_$to u_tile_$from "u_tile_$to/west_tx_* u_tile_$from/east_rx_*"
+    }
+    lappend links u_tile_7 closure "u_tile_7/east_tx_*"  closure u_tile_0 "u_tile_0/west_rx_*"
+    lappend links u_tile_0 closure "u_tile_0/west_tx_*"  closure u_tile_7 "u_tile_7/east_rx_*"
+    foreach {from to through} $links {
+        set pins {}
+        foreach pattern $through {
+            set found [get_pins -quiet $pattern]
+            if {$found eq ""} { fail "no link pins $pattern" }
+            lappend pins -through $found
+        }
+        set slacks {}
+        set route ""
+        foreach delay {max min} {
+            set paths [find_timing_paths -path_delay $delay {*}$pins -group_path_count 1]
+            if {![llength $paths]} { fail "no $delay path on the link from $from to $to" }
+            set end [lindex $paths 0]
+            set path [$end path]
+            lappend slacks [ps [$end slack]]
+            if {$delay eq "min"} {
+                set route "[get_full_name [launch_pin $path]] -> [get_full_name [$path pin]]"
+            }
+        }
+        puts $report [format "%-8s %-8s %10s %10s   %s" $from $to {*}$slacks $route]
+    }
+    progress "pair links reported"
+}
+
 # Clock arrival spread
 # Functional mode only, and not on views: the spread of clk's arrival over its rising-edge registers,
 # with the derates off, since they are timing margin and not part of the tree. Clock gates are no sinks.
@@ -339,6 +381,7 @@ close $report
 
 set expected {summary {setup endpoints} {setup paths} {hold endpoints} {hold paths} boundary}
 if {$spread} { lappend expected skew }
+if {$pair_links} { lappend expected {pair links} }
 set handle [open $report_file]
 set text [read $handle]
 close $handle
