@@ -205,5 +205,5 @@ operation still has slots to pace. No rule fixes the ready cycle there, so
 no test can kill it, and it is listed as a weakness of the bench.
 
 The sign-off run that drew these mutants used the bench before the new
-pairs, so its record holds the five survivors; the bench with the pairs
-has not been through the tile's mutant check.
+pairs. The tile's next full sign-off run, with the pairs, drew the same
+mutants and left only 97 and 111 (``signoff.rst``, section 16.6).
