@@ -156,6 +156,10 @@ signoff: final-tile views-tile sdc-tile final-top
 # Picture for the README, from the routed top
 # ----------------------------------------------------------------------------
 
+# RUN names the layout run that the picture shows; the README's caption is rewritten to name it.
 picture: $(TOP_BUILD)/final.png
+	@test -n "$(RUN)" || { echo "picture: give RUN=<layout run>, named in the README's caption"; exit 1; }
 	convert $(TOP_BUILD)/final.png -resize 1200x doc/img/scilla_vsu_final.png
+	sed -i 's/^The routed top level of revision B (run [^)]*)/The routed top level of revision B (run $(RUN))/' README.rst
+	grep -q '^The routed top level of revision B (run $(RUN))' README.rst
 .PHONY: picture
