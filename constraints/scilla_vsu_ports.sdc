@@ -8,10 +8,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The tiles' views are written with the tile's own derates in their arcs and checks, so the tile instances
-# take no second cell derate here.
-set_timing_derate -early 1.0 -cell_delay [get_cells u_tile_*]
-set_timing_derate -late  1.0 -cell_delay [get_cells u_tile_*]
+# These fall on the tiles' views too. A view's setup and hold checks carry the tile's own derates, on
+# which a cell delay derate does not act; its delay arcs carry none, and take the top's here.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

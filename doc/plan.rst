@@ -326,9 +326,12 @@ Clock             Period     Modes       Use
 
 The uncertainty is 20 ps for setup and 8 ps for hold, with a 5% derate on
 cells and nets, early and late. The tile's timing views are written with the
-tile's derates on, so their arcs and their setup and hold checks carry the
-tile's own OCV, and the top derates no tile a second time. The skew targets in the functional mode are
-60 ps within a tile and 120 ps across the unit.
+tile's derates on. The view writer applies them to the views' setup and hold
+checks but not to their delay arcs (clock insertion and clock to output), so
+the top's cell derates fall on the tile instances as on every other cell: a
+cell delay derate does not act on a timing check, so each arc and each check
+carries 5% OCV once. The skew targets in the functional mode are 60 ps within
+a tile and 120 ps across the unit.
 
 Each tile pair has a clock mux, selected by ``test_mode``, and the top has
 two, for the core and the fabric. Beside each pair's mux stands a copy of

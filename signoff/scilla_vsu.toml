@@ -106,6 +106,3 @@ name = "vsu_tile"
 lef  = "build/vsu_tile/vsu_tile.lef"
 gds  = "build/vsu_tile/final.gds"
 lib  = { slow = "build/vsu_tile/vsu_tile_SS.lib", typical = "build/vsu_tile/vsu_tile_TT.lib", fast = "build/vsu_tile/vsu_tile_FF.lib" }
-
-[timing]
-depth_derates = "the tiles' timing views are written with the tile's own 5% early and late derates in every arc and check, so the top's constraints set the tile instances' cell delay derates to 1.0 rather than derate the tile a second time"

@@ -23,8 +23,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The tile's 5% derates stay on, so that the view's arcs and its setup and hold checks carry the tile's
-# own OCV. The top sets no further cell derate on the tiles.
+# The tile's 5% derates stay on, so that the view's setup and hold checks carry the tile's own OCV.
+# The writer leaves them out of the view's delay arcs (clock to output and clock insertion); the top's
+# own 5% cell derates fall on those.
 
 source $kit_rc
 if {[file exists $build/$stage.spef]} {
