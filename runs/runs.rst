@@ -66,6 +66,7 @@ top-h21    c1aaf58     scilla_vsu  final       -235.2    -815,636     -16.8     
 top-h22a   6c7cefa+    scilla_vsu  final       -259.9    -765,327     -10.5     27        0            11,356 own
 tile-b9    a065d9b     vsu_tile    final       -42.9     -14,198      +0.5      \-        0            7,737
 top-h22    a065d9b     scilla_vsu  final       -284.4    -815,942     -8.9      21        0            11,452 own
+top-h23    8ab3167     scilla_vsu  final       -284.7    -982,260     -13.7     18        0            11,517 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
@@ -75,5 +76,7 @@ The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
 the settings of the run's record, which the next commit changed; a minus sign, a commit that a later one took back.
 Run top-h22a is commit 6c7cefa's flow on the RTL before the repairs (``repairs.rst``). Runs tile-b9 and top-h22 were
 built again from commit af861fb on another machine at eight threads and gave the same figures
-(``signoff.rst``, section 16). The
+(``signoff.rst``, section 16). Run top-h23 is top-h22's flow with the tiles' view arcs under the top's
+5% derates (``signoff.rst``, section 17), on the tile of tile-b9, which the same machine built again with the
+same figures. The
 testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.
