@@ -22,15 +22,8 @@ source constraints/scilla_vsu_ports.sdc
 source constraints/scilla_vsu_test.sdc
 
 # ----------------------------------------------------------------------------
-# shift_clk0: lanes of every pair and the scan enable
+# shift_clk0: scan enable
 # ----------------------------------------------------------------------------
-
-# The capture edge is common to the four pair clocks, so the lane ports and the scan enable count from the
-# mean arrival of the top's own registers, as in the functional mode, and are timed across to each pair's
-# clock. shift_clk1 to shift_clk3 reach no register of the top, so on their own clock these ports would
-# count from the bare clock edge at the pin, some 500 ps ahead of the tiles' registers.
-budget_inputs  shift_clk0 $budget_lanes [get_ports {lane_in_valid* lane_in_data*}]
-budget_outputs shift_clk0 $budget_lanes [get_ports {lane_in_ready* lane_out_valid* lane_out_data* lane_out_be*}]
 
 # The enable is free and timed as a scan input, so that the paths behind the clock gates and the enable's own
 # tree are timed.

@@ -23,17 +23,3 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/scilla_vsu_ports.sdc
 source constraints/scilla_vsu_test.sdc
-
-# ----------------------------------------------------------------------------
-# shift_clk0 to shift_clk3: lanes
-# ----------------------------------------------------------------------------
-
-# The lane outputs of each pair count from the pair's own edge. The lane inputs count from shift_clk0's, the
-# top's own registers, as in capture: shift_clk1 to shift_clk3 reach no register of the top, so on their own
-# clocks the inputs would count from the bare clock edge at the pin, some 500 ps ahead of the tiles' registers.
-# Pairs 1 to 3 then capture them 1.25 ns to 3.75 ns later, which leaves their hold checks ample margin.
-budget_inputs shift_clk0 $budget_lanes [get_ports {lane_in_valid* lane_in_data*}]
-foreach clock $shift_clocks pair {0 1 2 3} {
-    budget_outputs $clock $budget_lanes [concat [pair_bits lane_in_ready* $pair] [pair_bits lane_out_valid* $pair] \
-                                                [pair_bits lane_out_data* $pair] [pair_bits lane_out_be* $pair]]
-}
