@@ -271,9 +271,15 @@ arrival of its clock, which the constraints look up when they are read. The
 flow reads them again once a stage's wires are estimated or extracted, since
 a lookup on the bare tree took a register 35 to 40 ps from the mean. The
 routed top then passes a hold ECO that is timed as sign-off times it, one
-mode and corner a session: it takes out hold buffers where setup at SS
-misses and hold at FF keeps 4 ps, and puts buffers in where hold misses and
-setup has room.
+mode and corner a session: it takes out each hold buffer that feeds an end
+missing setup at SS, wherever it stands ahead of that end, while every end
+that it feeds keeps 4 ps of hold at FF, and puts buffers in where hold
+misses and setup has room.
+
+In both test modes the lane ports of each pair count from the pair's own
+clock, the inputs from its falling edge, since the tester changes them
+midway between the pair's edges. The other ports of the test modes count
+from ``shift_clk0``, or for the scan ports from their pair's clock.
 
 6.2 Tile boundary
 -----------------
@@ -344,16 +350,21 @@ tile has the single clock port ``clk``. The clock gates are the kit's ICG
 cell, with its test enable on ``scan_en``.
 
 The trees behind the muxes are balanced at SS by chains of delay buffers at
-their roots, with two exceptions. Each direction's closure registers hang
-on a root of their own beside their copy's mux and are clocked early, the
-eastbound ones by 35 ps and the westbound ones by 65 ps as asked (the
-delay buffers' steps of 25 ps gave 22 and 47 ps in run top-h18), so that the
-sending and receiving halves of each direction come out about even (useful
-skew; the figures come from run top-h14's closure report and flat timing).
-The fabric's tree is balanced in test, where it takes ``shift_clk0`` like
-the core registers whose data it reads; in the functional mode ``hclk`` is
-asynchronous to ``clk``, and only the crossings' bounds, which ignore
-latency, join the two.
+their roots, timed on a global route of the whole top, with two exceptions.
+Each direction's closure registers hang on a root of their own beside their
+copy's mux and are clocked early, the eastbound ones by 45 ps and the
+westbound ones by 65 ps, so that the sending and receiving halves of each
+direction come out about even (useful skew; the figures come from OpenSTA's
+timing of run top-h24a's final netlist, ``flow/top/settings.tcl``). The fabric's tree is balanced in test, where it
+takes ``shift_clk0`` like the core registers whose data it reads; in the
+functional mode ``hclk`` is asynchronous to ``clk``, and only the crossings'
+bounds, which ignore latency, join the two. In test each mux then takes its
+shift clock over a trunk of its own, so chains of the same delay buffers on
+the muxes' shift-clock inputs, which only test passes, bring every tree to
+the latest tree's arrival in test, with the four shift clocks timed
+together as capture pulses them. Test times only hold, so these chains are
+balanced at FF, where the trunks' wires keep their delay and the chains'
+cells lose about half of theirs.
 
 7.2 Modes
 ---------

@@ -89,20 +89,65 @@ clock_tree_synthesis -clk_nets [concat [dict keys $mux_outputs] [dict keys $clos
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Clock wires on global routes
+# The trees are balanced on the wires of a global route of the whole top, with the closure and trunk nets
+# on their layers as in the global-route stage. Priced as placement estimates, the trunks' 100 um steps
+# came to about 10 ps each at FF where the extracted wires give 17 to 37 ps, so trees balanced on them
+# reached their registers 76 ps apart at SS, and in test, where each mux takes its shift clock over a trunk
+# of its own, 140 ps apart (run top-h23's tree timed on global routes).
+proc repeater_nets {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { dict set found [[$iterm getNet] getName] 1 }
+        }
+    }
+    if {![dict size $found]} { error "cts: no $prefix buffer found" }
+    return [get_nets [dict keys $found]]
+}
+set long_nets   [repeater_nets closure_repeater]
+set long_layers $long_net_layers
+flow_hook long_nets
+set long_nets   [repeater_nets clock_trunk]
+set long_layers $clock_trunk_layers
+flow_hook long_nets
+foreach {layers adjustment} $groute_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+proc clock_wires {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+clock_wires
 
 # Tile insertion delay
-# The tiles' views hold their own tree as a clock tree path, taken at the sharpest input edge.
-set view [open $::env(TILE_LIB)]
-set tile_insertion 0.0
-foreach {match delay} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} [read $view]] {
-    set tile_insertion [expr {max($tile_insertion, $delay)}]
+# The tiles' views hold their own tree as a clock tree path, taken at the sharpest input edge, at each corner.
+proc view_insertion {file} {
+    set view [open $file]
+    set insertion 0.0
+    foreach {match delay} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} [read $view]] {
+        set insertion [expr {max($insertion, $delay)}]
+    }
+    close $view
+    return $insertion
 }
-close $view
+set tile_insertion [dict create slow [view_insertion $::env(TILE_LIB)] fast [view_insertion $::env(TILE_LIB_FAST)]]
 
-# Mean late arrival at the slow corner of the registers behind a root, tiles' registers included. The
-# count stops at the other roots.
-proc sink_arrival {net} {
+# Late arrival of a rising clock edge at a pin, at the slow or the fast corner
+proc late_arrival {pin corner} {
+    if {$corner eq "slow"} { return [get_property $pin arrival_max_rise] }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "cts: no rising clock edge at [get_full_name $pin] at the $corner corner"
+    }
+    return $late
+}
+
+# Mean late arrival of the registers behind a root, tiles' registers included, at the slow corner unless
+# named. The count stops at the other roots.
+proc sink_arrival {net {corner slow}} {
     global tile_insertion closure_roots
     set sum 0.0
     set count 0
@@ -112,13 +157,13 @@ proc sink_arrival {net} {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential]} {
             set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
-            set sum [expr {$sum + [get_property $pin arrival_max_rise] + ([$master isBlock] ? $tile_insertion : 0)}]
+            set sum [expr {$sum + [late_arrival $pin $corner] + ([$master isBlock] ? [dict get $tile_insertion $corner] : 0)}]
             incr count
             continue
         }
         set output [lindex [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
         if {[dict exists $closure_roots [[$output getNet] getName]]} continue
-        lassign [sink_arrival [$output getNet]] more_sum more_count
+        lassign [sink_arrival [$output getNet] $corner] more_sum more_count
         set sum [expr {$sum + $more_sum}]
         incr count $more_count
     }
@@ -126,11 +171,11 @@ proc sink_arrival {net} {
 }
 
 # {net arrival} of each root, a net with the instance that drives it
-proc root_arrivals {roots} {
+proc root_arrivals {roots {corner slow}} {
     global block
     set arrivals {}
     dict for {net inst} $roots {
-        lassign [sink_arrival [$block findNet $net]] sum count
+        lassign [sink_arrival [$block findNet $net] $corner] sum count
         if {!$count} { error "cts: no register behind $net" }
         dict set arrivals $net [expr {$sum / $count}]
     }
@@ -156,7 +201,7 @@ proc balance_roots {roots targets} {
             incr added [expr {max(0, $count)}]
         }
         if {!$added} break
-        estimate_parasitics -placement
+        clock_wires
         set arrivals [root_arrivals $roots]
     }
     return $arrivals
@@ -183,7 +228,6 @@ unset_case_analysis [get_ports {test_mode shift_clk0}]
 set_case_analysis 1 [get_ports test_mode]
 create_clock -name fabric_probe -period 5000 [get_ports shift_clk0]
 set_propagated_clock [get_clocks fabric_probe]
-estimate_parasitics -placement
 set partner_sum 0.0
 set partner_count 0
 foreach cell [get_cells $fabric_partner_pattern] {
@@ -202,13 +246,12 @@ delete_clock [get_clocks fabric_probe]
 set_case_analysis 0 [get_ports {test_mode shift_clk0}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set arrivals [dict merge $arrivals [root_arrivals $fabric_outputs]]
 dict for {net entry} $closure_roots {
     lassign $entry root_inst early mux
     [$root_inst findITerm A] connect [[lindex [lmap pin [$mux getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0] getNet]
 }
-estimate_parasitics -placement
+clock_wires
 set closure_drivers [dict map {net entry} $closure_roots { lindex $entry 0 }]
 set closure_targets [dict map {net entry} $closure_roots { expr {$target - [lindex $entry 1]} }]
 set closure_arrivals [balance_roots $closure_drivers $closure_targets]
@@ -219,11 +262,91 @@ dict for {net arrival} $closure_arrivals {
         puts "cts: warning: $net leads by less than asked, its own tree is deeper than the others"
     }
 }
+
+# Balance in test
+# In test each mux passes its shift clock, which reaches the muxes over trunks of their own, so trees
+# balanced on clk came apart there: timed on global routes, the core's tree came 140 ps after pair 1's
+# tiles at SS, and in sign-off's capture mode at FF tile 2's clock pin was 69 ps ahead of tile 1's and the
+# sequencer's registers 112 ps behind the port budgets' reference register (run top-h23). Chains of the
+# same delay buffers on each mux's shift-clock input, which only test passes, bring every tree to the
+# latest tree's arrival in test, timed from the four shift clocks together, as capture pulses them. Test
+# times only hold, so the trees are balanced at FF: the trunks' wires keep their delay at FF where the
+# chains' cells lose about half of theirs, and trees balanced at SS lay up to 52 ps apart at FF
+# (run top-h24a).
+set test_delay_step 13.5
+proc net_source {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver "NULL"
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+}
+proc shift_pins {mux} {
+    set pins {}
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[string match shift_clk* [net_source [$iterm getNet]]]} { lappend pins $iterm }
+    }
+    if {![llength $pins]} { error "cts: no shift clock reaches mux [$mux getName]" }
+    return $pins
+}
+set shift_ports {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+unset_case_analysis [get_ports [concat test_mode $shift_ports]]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports {clk hclk}]
+foreach port $shift_ports {
+    create_clock -name test_probe_$port -period 5000 [get_ports $port]
+}
+set_propagated_clock [get_clocks test_probe_*]
+set test_arrivals [root_arrivals $mux_outputs fast]
+set test_target   [tcl::mathfunc::max {*}[dict values $test_arrivals]]
+set test_chain    {}
+for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    dict for {net arrival} $test_arrivals {
+        set count [expr {int(($test_target - $arrival) / $test_delay_step + ($round ? 0.5 : 0.0))}]
+        set mux [dict get $mux_outputs $net]
+        set location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+        for {set index 0} {$index < $count} {incr index} {
+            set pins [shift_pins $mux]
+            set input [[lindex $pins 0] getNet]
+            foreach pin $pins {
+                if {[$pin getNet] ne $input} { error "cts: the shift clock reaches mux [$mux getName] on two nets" }
+            }
+            # The trunk's nets are kept from repair, so the last one is opened for the chain's first buffer.
+            set input [get_nets [string map {\\ {}} [$input getName]]]
+            unset_dont_touch $input
+            lappend test_chain [insert_buffer -buffer_cell $delay_cell -net $input \
+                -load_pins [lmap pin $pins { get_pins [$mux getName]/[[$pin getMTerm] getName] }] \
+                -location $location -buffer_name clock_test_delay -net_name clock_test_delay]
+            set_dont_touch $input
+        }
+        incr added [expr {max(0, $count)}]
+    }
+    if {!$added} break
+    clock_wires
+    set test_arrivals [root_arrivals $mux_outputs fast]
+}
+dict for {net arrival} $test_arrivals {
+    puts [format "cts: %-12s behind %-10s registers at %.1f ps at FF in test, target %.1f ps" $net \
+        [[dict get $mux_outputs $net] getName] $arrival $test_target]
+}
+puts "cts: [llength $test_chain] delay buffers on the shift clocks"
+lappend delay_chain {*}$test_chain
+foreach port $shift_ports { delete_clock [get_clocks test_probe_$port] }
+unset_case_analysis [get_ports {clk hclk test_mode}]
+set_case_analysis 0 [get_ports [concat test_mode $shift_ports]]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 set_dont_touch $delay_chain
 dict for {net arrival} $arrivals {
     puts [format "cts: %-12s behind %-10s registers at %.1f ps" $net [[dict get $mux_outputs $net] getName] $arrival]
 }
-puts "cts: [llength $delay_chain] delay buffers, tile insertion $tile_insertion ps"
+puts "cts: [llength $delay_chain] delay buffers, tile insertion [dict get $tile_insertion slow] ps at SS"
 detailed_placement
 
 # Scan enable tree, ahead of repair

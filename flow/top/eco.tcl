@@ -74,43 +74,79 @@ global_route -start_incremental -allow_congestion
 set touched {}
 
 # Hold buffers taken out
-# Ends that miss setup at SS lose hold buffers of the single-load buffer chain ahead of their pin, nearest
-# first, while their hold slack at FF, the least over the modes, keeps the margin. The chain may hold the
-# port's own buffer between hold buffers.
+# A hold buffer goes where an end that it feeds misses setup at SS and every end that it feeds keeps the
+# margin over its hold slack at FF, the least over the modes, without it. The ends are found forward from
+# the buffer through the logic, so that buffers ahead of a port's input buffer or of a gate count too: the
+# route stage's five hold buffers between issue_valid and its input buffer cost 205 ps at SS in run top-h23,
+# where a walk back from each end through single-load buffers stopped at the gate ahead of the register.
+# A buffer whose logic reaches more than eco_cone_limit ends, or one that drives a port, stays.
 set eco_hold_margin  4.0
 set eco_setup_short  0.0
+set eco_cone_limit   32
+
+# The timing names of the ends that a net reaches through the logic, or "over" beyond the limit
+proc fanout_ends {net limit} {
+    set ends {}
+    set seen {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { dict set ends [$bterm getName] 1 }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                dict set ends "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+            }
+        }
+        if {[dict size $ends] > $limit || [dict size $seen] > 8 * $limit} { return over }
+    }
+    return [dict keys $ends]
+}
+
+set cones {}
+foreach buffer [$block getInsts] {
+    set label [$buffer getName]
+    if {![string match hold* $label] || ![dict exists $buffer_delay $label]} continue
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    set ends [fanout_ends $output $eco_cone_limit]
+    if {$ends eq "over" || ![llength $ends]} continue
+    set worst [tcl::mathfunc::min {*}[lmap name $ends { slack_of setup_slack $name }]]
+    if {$worst >= $eco_setup_short} continue
+    lappend cones [list $worst $label $ends]
+}
+
 set removed 0
-dict for {name setup} $setup_slack {
-    if {$setup >= $eco_setup_short} continue
-    set hold [slack_of hold_slack $name]
-    set iterm [end_iterm $name]
-    if {$iterm eq "NULL"} continue
-    set chain {}
-    set load $iterm
-    while {1} {
-        set net [$load getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        lappend chain [$driver getInst]
-        set load [[$driver getInst] findITerm A]
+foreach cone [lsort -real -index 0 [lsort -index 1 $cones]] {
+    lassign $cone worst label ends
+    set delay [dict get $buffer_delay $label]
+    set keeps 1
+    foreach name $ends { if {[slack_of hold_slack $name] - $delay < $eco_hold_margin} { set keeps 0; break } }
+    if {!$keeps} continue
+    set buffer [$block findInst $label]
+    set output [[$buffer findITerm Y] getNet]
+    set input  [[$buffer findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    foreach term [$output getITerms] {
+        if {[$term isOutputSignal]} continue
+        $term disconnect
+        $term connect $input
     }
-    foreach buffer $chain {
-        set label [$buffer getName]
-        if {![string match hold* $label] || ![dict exists $buffer_delay $label]} continue
-        set delay [dict get $buffer_delay $label]
-        if {$hold - $delay < $eco_hold_margin} break
-        set output [[$buffer findITerm Y] getNet]
-        set input  [[$buffer findITerm A] getNet]
-        set next   [lindex [lmap term [$output getITerms] { if {[$term isOutputSignal]} continue; set term }] 0]
-        $next disconnect
-        $next connect $input
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        dict set touched [$input getName] 1
-        set hold [expr {$hold - $delay}]
-        incr removed
-    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    dict set touched [$input getName] 1
+    foreach name $ends { dict set hold_slack $name [expr {[slack_of hold_slack $name] - $delay}] }
+    incr removed
 }
 puts "eco: $removed hold buffers taken out"
 

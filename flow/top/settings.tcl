@@ -125,13 +125,13 @@ set clock_root_cell      BUFx12_ASAP7_75t_SL
 set clock_trunk_step     100.0
 set clock_trunk_layers   M5-M7
 
-# Closure registers clocked early, in ps at the slow corner against the rest of the top's registers
-# Each direction's closure registers take one tile's output and feed the far end's tile. In run top-h14
-# the receiving halves missed by more than the sending halves: by the flow's timing -229 to -300 ps
-# against -137 to -188 (half sums -404 to -458), and in flat timing -43.8 ps into tile 0 and -68.3 ps into
-# tile 7 against +37.4 ps and +77.3 ps out of tiles 7 and 0. Clocked this much early, the two halves of
-# each direction come out about even.
-set closure_clock_early  {u_ring_closure.east_* 35.0 u_ring_closure.west_* 65.0}
+# Closure registers clocked early, in ps at the slow corner ahead of the other trees' common target
+# Each direction's closure registers take one tile's output and feed the far end's tile. Clocked 6 ps late
+# (east) and 34 ps early (west) in run top-h24a, the east closure missed by 49.7 ps into tile 0 and kept
+# 54.6 ps out of tile 7, and the west closure missed by 64.0 ps into tile 7 and by 0.3 ps out of tile 0,
+# in OpenSTA's timing of the final netlist on its extracted wires, one mode and corner a session, as
+# sign-off times it. Clocked this much early, the two halves of each direction come out about even.
+set closure_clock_early  {u_ring_closure.east_* 45.0 u_ring_closure.west_* 65.0}
 
 # The core registers whose data the fabric's registers take, against which the fabric's tree is balanced
 # in shift mode
