@@ -355,16 +355,19 @@ Each direction's closure registers hang on a root of their own beside their
 copy's mux and are clocked early, the eastbound ones by 45 ps and the
 westbound ones by 65 ps, so that the sending and receiving halves of each
 direction come out about even (useful skew; the figures come from OpenSTA's
-timing of run top-h24a's final netlist, ``flow/top/settings.tcl``). The fabric's tree is balanced in test, where it
-takes ``shift_clk0`` like the core registers whose data it reads; in the
-functional mode ``hclk`` is asynchronous to ``clk``, and only the crossings'
-bounds, which ignore latency, join the two. In test each mux then takes its
+timing of run top-h24a's final netlist, ``flow/top/settings.tcl``). The
+fabric's tree is balanced in test, where it takes ``shift_clk0`` like the
+core registers whose data it reads; in the functional mode ``hclk`` is
+asynchronous to ``clk``, and only the crossings' bounds, which ignore
+latency, join the two. In test each mux then takes its
 shift clock over a trunk of its own, so chains of the same delay buffers on
-the muxes' shift-clock inputs, which only test passes, bring every tree to
-the latest tree's arrival in test, with the four shift clocks timed
-together as capture pulses them. Test times only hold, so these chains are
-balanced at FF, where the trunks' wires keep their delay and the chains'
-cells lose about half of theirs.
+the muxes' shift-clock inputs, which only test passes, give every tree in
+test the arrival at FF that it has in the functional mode, less one common
+offset, with the four shift clocks timed together as capture pulses them.
+Test times only hold, and the ports' and the links' hold at FF is set in
+the functional mode, where setup at SS bounds it; trees balanced to one
+arrival at FF in test cost the issue fields 47 ps of hold against the
+functional mode (run top-h24b).
 
 7.2 Modes
 ---------

@@ -263,17 +263,42 @@ dict for {net arrival} $closure_arrivals {
     }
 }
 
-# Balance in test
+# Trees in test as in the functional mode
 # In test each mux passes its shift clock, which reaches the muxes over trunks of their own, so trees
 # balanced on clk came apart there: timed on global routes, the core's tree came 140 ps after pair 1's
 # tiles at SS, and in sign-off's capture mode at FF tile 2's clock pin was 69 ps ahead of tile 1's and the
 # sequencer's registers 112 ps behind the port budgets' reference register (run top-h23). Chains of the
-# same delay buffers on each mux's shift-clock input, which only test passes, bring every tree to the
-# latest tree's arrival in test, timed from the four shift clocks together, as capture pulses them. Test
-# times only hold, so the trees are balanced at FF: the trunks' wires keep their delay at FF where the
-# chains' cells lose about half of theirs, and trees balanced at SS lay up to 52 ps apart at FF
-# (run top-h24a).
+# same delay buffers on each mux's shift-clock input, which only test passes, give every tree in test its
+# arrival in the functional mode at FF, less one common offset, timed from the four shift clocks together
+# as capture pulses them. Test times only hold, and the ports' and links' hold at FF is repaired in the
+# functional mode, where setup at SS bounds it, so each tree keeps its functional place at FF. Balanced
+# to one arrival at FF instead, the trees kept the functional balance at SS, whose trunks' wires do not
+# speed up at FF as the chains' cells do, and the issue fields lost 47 ps of hold at FF in test against
+# the functional mode (run top-h24b).
 set test_delay_step 13.5
+set func_arrivals [root_arrivals $mux_outputs fast]
+# The fabric's clock is asynchronous to the core's in the functional mode, so in test its tree keeps the
+# place of the core tree that holds the registers it reads.
+proc mux_output_of {net} {
+    global mux_outputs
+    while {![dict exists $mux_outputs [$net getName]]} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: [$net getName] leads to no clock mux"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+set partner_mux ""
+foreach inst [$block getInsts] {
+    if {![string match $fabric_partner_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set partner_mux [mux_output_of [[$inst findITerm CLK] getNet]]
+    break
+}
+if {$partner_mux eq ""} { error "cts: no register matches $fabric_partner_pattern" }
+dict for {net inst} $fabric_outputs { dict set func_arrivals $net [dict get $func_arrivals $partner_mux] }
 proc net_source {net} {
     while {1} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -302,12 +327,14 @@ foreach port $shift_ports {
 }
 set_propagated_clock [get_clocks test_probe_*]
 set test_arrivals [root_arrivals $mux_outputs fast]
-set test_target   [tcl::mathfunc::max {*}[dict values $test_arrivals]]
+set test_offset   [tcl::mathfunc::max {*}[dict values [dict map {net arrival} $test_arrivals {
+    expr {$arrival - [dict get $func_arrivals $net]} }]]]
+set test_targets  [dict map {net arrival} $func_arrivals { expr {$arrival + $test_offset} }]
 set test_chain    {}
 for {set round 0} {$round < 4} {incr round} {
     set added 0
     dict for {net arrival} $test_arrivals {
-        set count [expr {int(($test_target - $arrival) / $test_delay_step + ($round ? 0.5 : 0.0))}]
+        set count [expr {int(([dict get $test_targets $net] - $arrival) / $test_delay_step + ($round ? 0.5 : 0.0))}]
         set mux [dict get $mux_outputs $net]
         set location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
         for {set index 0} {$index < $count} {incr index} {
@@ -331,8 +358,8 @@ for {set round 0} {$round < 4} {incr round} {
     set test_arrivals [root_arrivals $mux_outputs fast]
 }
 dict for {net arrival} $test_arrivals {
-    puts [format "cts: %-12s behind %-10s registers at %.1f ps at FF in test, target %.1f ps" $net \
-        [[dict get $mux_outputs $net] getName] $arrival $test_target]
+    puts [format "cts: %-12s behind %-10s registers at FF at %.1f ps in test, %.1f ps functional, %.1f ps asked" \
+        $net [[dict get $mux_outputs $net] getName] $arrival [dict get $func_arrivals $net] [dict get $test_targets $net]]
 }
 puts "cts: [llength $test_chain] delay buffers on the shift clocks"
 lappend delay_chain {*}$test_chain
