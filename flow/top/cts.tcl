@@ -327,9 +327,14 @@ foreach port $shift_ports {
 }
 set_propagated_clock [get_clocks test_probe_*]
 set test_arrivals [root_arrivals $mux_outputs fast]
+proc test_trim {net} {
+    global test_clock_trim
+    set name [string map {\\ {}} $net]
+    return [expr {[dict exists $test_clock_trim $name] ? [dict get $test_clock_trim $name] : 0.0}]
+}
 set test_offset   [tcl::mathfunc::max {*}[dict values [dict map {net arrival} $test_arrivals {
-    expr {$arrival - [dict get $func_arrivals $net]} }]]]
-set test_targets  [dict map {net arrival} $func_arrivals { expr {$arrival + $test_offset} }]
+    expr {$arrival - [dict get $func_arrivals $net] - [test_trim $net]} }]]]
+set test_targets  [dict map {net arrival} $func_arrivals { expr {$arrival + $test_offset + [test_trim $net]} }]
 set test_chain    {}
 for {set round 0} {$round < 4} {incr round} {
     set added 0

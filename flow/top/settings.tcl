@@ -133,6 +133,17 @@ set clock_trunk_layers   M5-M7
 # sign-off times it. Clocked this much early, the two halves of each direction come out about even.
 set closure_clock_early  {u_ring_closure.east_* 45.0 u_ring_closure.west_* 65.0}
 
+# Trees in test: extra delay at FF on each mux's shift-clock chain, in ps, by the mux's output
+# The chains are timed on global routes, which misjudge the shift clocks' trunks against the extracted
+# wires by 7 to 68 ps at FF. In run top-h24, extracted, the trees' arrivals in test less their functional
+# ones spread from 136.5 ps (clk_core_pair[2]) to 199.8 ps (clk_core) where the global routes gave 127.0 to
+# 140.1 ps, and the issue fields, counted from a register of clk_core_pair[2], missed hold in test by
+# 36.7 ps. Each figure is that tree's error less the largest; they hold while the trunks keep their routes.
+set test_clock_trim {
+    clk_core_pair[0] 19.8  clk_core_pair[1] 38.2  clk_core_pair[2] 61.0  clk_core_pair[3] 35.0
+    clk_core 0.0  clk_fabric 7.4  clk_pair0 20.3  clk_pair1 39.3  clk_pair2 29.3  clk_pair3 28.8
+}
+
 # The core registers whose data the fabric's registers take, against which the fabric's tree is balanced
 # in shift mode
 set fabric_partner_pattern u_ahb_regs.read_data_core*
