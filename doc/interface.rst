@@ -404,9 +404,11 @@ capture     one edge for all four clocks    20 ps
 ==========  ==============================  ==========================================
 
 The lane inputs are not sampled in the shift mode and may take any value
-while the chains shift. In the capture mode the lane ports and ``scan_en``
-are timed against the common capture edge, as the lane ports are against
-``clk`` in the functional mode.
+while the chains shift. In both modes the lane ports of each pair are timed
+against that pair's clock: the tester changes the lane inputs of pairs 1 to
+3 midway between their pair's rising edges, and those of pair 0 within 35%
+of the period after ``shift_clk0``'s rising edge. ``scan_en`` is
+timed against ``shift_clk0`` in the capture mode.
 
 The chains stay inside their level. Each tile has 11 chains, on
 ``scan_in[11t + 10 : 11t]`` for tile t, and the top's own logic has 4

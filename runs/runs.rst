@@ -67,16 +67,22 @@ top-h22a   6c7cefa+    scilla_vsu  final       -259.9    -765,327     -10.5     
 tile-b9    a065d9b     vsu_tile    final       -42.9     -14,198      +0.5      \-        0            7,737
 top-h22    a065d9b     scilla_vsu  final       -284.4    -815,942     -8.9      21        0            11,452 own
 top-h23    8ab3167     scilla_vsu  final       -284.7    -982,260     -13.7     18        0            11,517 own
+top-h24a   a239104+    scilla_vsu  final       -284.4    -880,371     -13.2     \-        0            \-
+top-h24b   a239104     scilla_vsu  hold ECO    \-        \-           \-        \-        0            \-
+top-h24    e33615c     scilla_vsu  final       -262.8    -1,024,678   -11.9     27        0            12,275 own
+top-h25    8231119     scilla_vsu  final       -315.4    -866,841     -7.0      22        0            12,187 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
 ``tile-route.rst``, ``tile-hold.rst``, ``tile-links.rst``, ``top-p1.rst``,
 ``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst``,
-``tile-grid.rst``, ``repairs.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
+``tile-grid.rst``, ``repairs.rst``, ``top-clocks.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
 the settings of the run's record, which the next commit changed; a minus sign, a commit that a later one took back.
 Run top-h22a is commit 6c7cefa's flow on the RTL before the repairs (``repairs.rst``). Runs tile-b9 and top-h22 were
 built again from commit af861fb on another machine at eight threads and gave the same figures
 (``signoff.rst``, section 16). Run top-h23 is top-h22's flow with the tiles' view arcs under the top's
 5% derates (``signoff.rst``, section 17), on the tile of tile-b9, which the same machine built again with the
-same figures. The
+same figures. Runs top-h24a to top-h25 balance the top's trees on global routes and again in test
+(``top-clocks.rst``): top-h24a is commit a239104's flow with the settings of its record, top-h24b was stopped
+after its hold ECO, and top-h25 is the top that the committed files build. The
 testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.
