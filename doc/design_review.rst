@@ -131,13 +131,17 @@ floorplan, S9 from its first routed run, and S10 from the study of S7.
        constraints add as uncertainty on every path between pair clocks.
        The requirements ask only that capture pulse all four clocks
        together, so 100 ps is not designed out.
-     - Flat timing of capture at FF on run top-h23, with the 20 ps as
-       uncertainty: the worst link between pairs keeps +2.3 ps of hold
-       (tile 2 to tile 1), so the links hold up to about 22 ps of skew and
-       100 ps would break them by about 78 ps. The closure's links keep
-       +129.6 ps or more. Sign-off's timing of the same layout on the
-       tiles' views reads that link at -32.3 ps at FF and -16.5 ps at TT;
-       both stay open in ``signoff/pending``.
+     - Flat timing of capture at FF on run top-h25, with the 20 ps as
+       uncertainty: the links between pairs miss hold by up to 12.5 ps
+       (tile 6 to tile 5), so they hold about 7.5 ps of skew and 100 ps
+       would break them by about 92 ps; the hold ECO padded most links
+       but left those whose setup at SS could not pay for the buffers.
+       Sign-off's timing of the same layout on the tiles' views reads
+       links between pairs at up to -53.8 ps in capture. The finding is
+       open, with rows in ``signoff/pending`` (``scilla_vsu_flat_hold``
+       and the capture hold items). Clocking every pair from
+       ``shift_clk0`` in capture would design the case out; it is not
+       done.
    * - S3
      - Slide down by 128 at SEW 64: the alignment rule and the zero rule
        disagree on the last two beats.

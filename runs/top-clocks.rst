@@ -176,3 +176,13 @@ link left short is one whose setup at SS cannot pay for the buffers, at
 * Clocking every pair from ``shift_clk0`` in capture, as review finding S2
   allows, would give the links between pairs a common clock path and no
   tester skew, and take most of the ECO's 7,904 hold buffers away.
+* Sign-off of top-h25 (``signoff.rst``, section 18) finds the scan inputs
+  of tiles 2 to 6 up to 364.1 ps short of hold in test, and
+  ``scan_out[65]`` 92.1 ps short of its budget at SS. These ports count
+  from the bare edge of a pair clock that only tiles take, and the test
+  chains added about 200 ps to the tiles' clock paths at SS. The hold
+  ECO's measure in OpenSTA counts the tiles' clock pins among the
+  registers for the budgets' reference where sign-off does not, and
+  measures hold at FF only, so it read these ports as met. Its measure
+  has to take the reference as sign-off does, and hold at every corner,
+  before the ECO can pad them.
