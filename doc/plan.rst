@@ -271,10 +271,16 @@ arrival of its clock, which the constraints look up when they are read. The
 flow reads them again once a stage's wires are estimated or extracted, since
 a lookup on the bare tree took a register 35 to 40 ps from the mean. The
 routed top then passes a hold ECO that is timed as sign-off times it, one
-mode and corner a session: it takes out each hold buffer that feeds an end
-missing setup at SS, wherever it stands ahead of that end, while every end
-that it feeds keeps 4 ps of hold at FF, and puts buffers in where hold
-misses and setup has room.
+mode and corner a session, with the budgets' reference that sign-off takes,
+which leaves the tiles' clock pins out of the registers: a clock that
+reaches only tiles, as ``shift_clk1`` to ``shift_clk3`` do, counts from its
+bare edge. The ECO takes out each hold buffer without which every end that
+it reaches keeps 4 ps of hold at SS, TT and FF, first those ahead of ends
+that miss setup at SS; replaces a chain of more buffers than one repeater
+every 80 um would need, ahead of an output that misses setup, by such
+repeaters; and puts buffers in where hold misses at any corner, as many as
+setup at SS has room for. Flat timing takes the reference that the top's
+timing on the tiles' views finds.
 
 In both test modes the lane ports of each pair count from the pair's own
 clock, the inputs from its falling edge, since the tester changes them

@@ -14,6 +14,7 @@ TOP_BUILD     := build/scilla_vsu
 TILE_LEF      ?= $(TILE_BUILD)/vsu_tile.lef
 TILE_LIB      ?= $(TILE_BUILD)/vsu_tile_SS.lib
 TILE_LIB_FAST ?= $(TILE_BUILD)/vsu_tile_FF.lib
+TILE_LIB_TT   ?= $(TILE_BUILD)/vsu_tile_TT.lib
 TILE_GDS      ?= $(TILE_BUILD)/final.gds
 
 TOP_SCRIPTS   := flow/top/settings.tcl flow/top/load.tcl flow/common/kit.tcl flow/common/save.tcl \
@@ -63,10 +64,11 @@ $(eval $(call top_stage,route,flow/top/route.tcl,$(TOP_BUILD)/cts.odb,$(TOP_CORN
 
 # Hold ECO on the routed top
 # Slack by end as sign-off times it, one session a mode and corner, then the edit on the routed database.
-ECO_SESSIONS := func_SS shift_SS capture_SS func_FF shift_FF capture_FF
-ECO_FILES    := flow/top/eco_measure.tcl $(TOP_CORNER_FILES)
+ECO_SESSIONS := $(foreach corner,SS TT FF,func_$(corner) shift_$(corner) capture_$(corner))
+ECO_FILES    := flow/top/eco_measure.tcl flow/top/hard_blocks.tcl $(TOP_CORNER_FILES) $(TILE_LIB_TT)
+ECO_TILE_LIB  = $(if $(filter SS,$(1)),$(TILE_LIB),$(if $(filter TT,$(1)),$(TILE_LIB_TT),$(TILE_LIB_FAST)))
 
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb FORCE
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb $(TILE_LIB_TT) $(TILE_LIB_FAST) FORCE
 	$(call stamp,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_BUILD)/route.v flow/top/eco.tcl $(ECO_FILES) \
 	    $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_LIB) $(TOP_SDC_FILES) $(TOOL_FILES_TOP),$(TOP_PARAMS))
 
@@ -74,7 +76,7 @@ $(TOP_BUILD)/eco/slack_%.tsv: $(TOP_BUILD)/eco.inputs
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/eco
 	rm -f $@
 	BUILD=$(TOP_BUILD) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	TILE_LIB=$(if $(filter SS,$(word 2,$(subst _, ,$*))),$(TILE_LIB),$(TILE_LIB_FAST)) \
+	TILE_LIB=$(call ECO_TILE_LIB,$(word 2,$(subst _, ,$*))) \
 	$(STA) -no_splash -threads $(THREADS) -exit flow/top/eco_measure.tcl > $(TOP_BUILD)/logs/eco_$*.log 2>&1 \
 	|| { tail -20 $(TOP_BUILD)/logs/eco_$*.log; exit 1; }
 	test -s $@

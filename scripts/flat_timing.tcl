@@ -4,6 +4,7 @@
 
 # The SDCs source their neighbours from the repository root, so the session runs there.
 source flow/common/kit.tcl
+source flow/top/hard_blocks.tcl
 set started [clock seconds]
 
 proc fail {message} {
@@ -35,7 +36,7 @@ set out    [setting OUT]
 set tiles  [setting TILE_INSTANCES {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}]
 set name   ${level}_${mode}_${corner}
 if {$level ni {flat view tile}} { fail "LEVEL must be flat, view or tile, not $level" }
-if {$corner ni {SS FF}} { fail "CORNER must be SS or FF, not $corner" }
+if {$corner ni {SS TT FF}} { fail "CORNER must be SS, TT or FF, not $corner" }
 file mkdir $out
 file delete $out/$name.summary $out/$name.rpt $out/skew_$name.txt
 
@@ -96,7 +97,7 @@ if {$level ne "tile"} {
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so one SPEF a level serves both corners. TOP_SPEF=none leaves the
+# ASAP7 has one set of extraction rules, so one SPEF a level serves every corner. TOP_SPEF=none leaves the
 # top's wires unannotated, for a top that has no layout yet.
 set top_spef none
 if {$level ne "tile"} { set top_spef [setting TOP_SPEF none] }
@@ -121,6 +122,38 @@ proc read_wires {} {
 # hand, so the wires are read first. Chosen before them, it left the lane inputs of run top-h19 44 ps
 # worse at SS than a reference chosen on the wires. The wires are read again after the constraints, whose
 # set_load on the ports is only timed right on wires read after it.
+# The reference is the register nearest the mean arrival among the top's own registers, or the bare edge of
+# a clock that reaches only tiles, as sign-off takes it with the tiles as hardened blocks. A view session
+# finds it so (flow/top/hard_blocks.tcl) and writes it out; the flat session of the same mode and corner,
+# where the tiles' registers are the netlist's own, takes that reference instead of looking it up among all.
+set reference_file $out/reference_view_${mode}_${corner}.txt
+if {$level eq "flat"} {
+    if {![file readable $reference_file]} { fail "no budget reference from the view session ($reference_file)" }
+    set channel [open $reference_file]
+    set ::flat_reference {}
+    foreach line [split [string trim [read $channel]] "\n"] {
+        if {[llength [split $line "\t"]] != 2} { fail "unparsed line in $reference_file: $line" }
+        lassign [split $line "\t"] clock pin
+        dict set ::flat_reference $clock [expr {$pin eq "-" ? "" : $pin}]
+    }
+    close $channel
+    if {![dict size $::flat_reference]} { fail "no reference in $reference_file" }
+    # The SDC sources the lookup ahead of its budgets; each time it has, the lookup gives the view's reference.
+    proc flat_reference_lookup {command code result operation} {
+        if {[file tail [lindex $command end]] ne "sdc.tcl"} return
+        proc ::at_mean_arrival {clock} {
+            set name [get_name [get_clocks $clock]]
+            if {![dict exists $::flat_reference $name]} { error "flat_timing: the view session gave no reference for $name" }
+            set pin [dict get $::flat_reference $name]
+            if {$pin eq ""} { return [list -clock $name] }
+            set found [get_pins -quiet $pin]
+            if {$found eq ""} { error "flat_timing: no pin $pin, the reference of $name" }
+            return [list -clock $name -reference_pin $found]
+        }
+    }
+    trace add execution source leave flat_reference_lookup
+}
+
 progress linked
 read_wires
 set ::clock_tree_built 1
@@ -128,6 +161,27 @@ if {[catch {read_sdc $sdc} message]} { fail "cannot read $sdc: $message" }
 set_propagated_clock [all_clocks]
 progress "constraints read"
 read_wires
+
+# The references taken, one line a clock: its name and the reference pin, or - for the bare edge
+if {$level ne "tile"} {
+    if {![array exists budget_reference] || ![array size budget_reference]} { fail "the constraints set no port budget" }
+    set lines {}
+    foreach clock [lsort [array names budget_reference]] {
+        set words $budget_reference($clock)
+        set at [lsearch $words -reference_pin]
+        set pin [expr {$at < 0 ? "-" : [get_full_name [lindex $words $at+1]]}]
+        if {$level eq "flat" && $pin ne [expr {[dict get $::flat_reference $clock] eq "" ? "-" : [dict get $::flat_reference $clock]}]} {
+            fail "$clock counts from $pin, not from the view session's reference"
+        }
+        puts "flat_timing: $clock counts from [expr {$pin eq "-" ? "its bare edge" : $pin}]"
+        lappend lines "$clock\t$pin"
+    }
+    if {$level eq "view"} {
+        set channel [open $reference_file w]
+        puts $channel [join $lines "\n"]
+        close $channel
+    }
+}
 
 progress "parasitics read"
 

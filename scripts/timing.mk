@@ -5,7 +5,7 @@
 STA           ?= sta
 TIMING_BUILD  ?= build/timing
 TIMING_MODES  := func shift capture
-TIMING_CORNERS := SS FF
+TIMING_CORNERS := SS TT FF
 
 # Inputs
 # The top's final netlist and SPEF once it is routed. Before that, FLAT_TOP_STAGE names a saved top stage
@@ -22,6 +22,7 @@ endif
 FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 FLAT_TILE_SPEF    ?= $(TILE_BUILD)/final.spef
 FLAT_TILE_LIB_SS  ?= $(TILE_BUILD)/vsu_tile_SS.lib
+FLAT_TILE_LIB_TT  ?= $(TILE_BUILD)/vsu_tile_TT.lib
 FLAT_TILE_LIB_FF  ?= $(TILE_BUILD)/vsu_tile_FF.lib
 
 HOLD_TABLE        ?= $(TIMING_BUILD)/hold_by_mode.rst
@@ -29,7 +30,7 @@ HOLD_TABLE        ?= $(TIMING_BUILD)/hold_by_mode.rst
 SKEW_UNIT_LIMIT_PS ?= 120
 SKEW_TILE_LIMIT_PS ?= 60
 
-TIMING_SCRIPTS := scripts/flat_timing.tcl scripts/timing.mk flow/common/kit.tcl
+TIMING_SCRIPTS := scripts/flat_timing.tcl scripts/timing.mk flow/common/kit.tcl flow/top/hard_blocks.tcl
 TIMING_TOP_SDC := $(sort $(wildcard constraints/scilla_vsu_*.sdc))
 TIMING_TILE_SDC := $(sort $(wildcard constraints/vsu_tile_*.sdc))
 TIMING_SESSION = THREADS=$(THREADS) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(TIMING_BUILD)
@@ -55,9 +56,10 @@ top-estimate: $(TIMING_BUILD)/top_$(FLAT_TOP_STAGE)/top.spef
 # Sessions: one a level, mode and corner
 # ----------------------------------------------------------------------------
 
-# A flat session of the whole unit takes about 5 GB; run make with -j 2 at most.
+# A flat session of the whole unit takes about 5 GB; run make with -j 2 at most. It takes the port budgets'
+# reference that the view session of its mode and corner found.
 $(TIMING_BUILD)/flat_%.summary: $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_TILE_NETLIST) \
-                                $(FLAT_TILE_SPEF) $(TIMING_SCRIPTS) $(TIMING_TOP_SDC)
+                                $(FLAT_TILE_SPEF) $(TIMING_SCRIPTS) $(TIMING_TOP_SDC) $(TIMING_BUILD)/view_%.summary
 	@mkdir -p $(TIMING_BUILD)/logs
 	rm -f $@
 	LEVEL=flat TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
@@ -66,7 +68,7 @@ $(TIMING_BUILD)/flat_%.summary: $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP
 	test -s $@
 
 $(TIMING_BUILD)/view_%.summary: $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_TILE_LIB_SS) \
-                                $(FLAT_TILE_LIB_FF) $(TIMING_SCRIPTS) $(TIMING_TOP_SDC)
+                                $(FLAT_TILE_LIB_TT) $(FLAT_TILE_LIB_FF) $(TIMING_SCRIPTS) $(TIMING_TOP_SDC)
 	@mkdir -p $(TIMING_BUILD)/logs
 	rm -f $@
 	LEVEL=view TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -89,7 +91,7 @@ TIMING_RUNS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),
 # Reports
 # ----------------------------------------------------------------------------
 
-# Flat timing in every mode at both corners, against the top's own timing on the tiles' views
+# Flat timing in every mode at SS, TT and FF, against the top's own timing on the tiles' views
 flat-timing: $(call TIMING_RUNS,flat) $(call TIMING_RUNS,view) $(call TIMING_RUNS,tile)
 	$(PYTHON) scripts/timing_tables.py flat --folder $(TIMING_BUILD) --top-stage $(FLAT_TOP_STAGE) \
 	    --out $(TIMING_BUILD)/flat_timing.rpt

@@ -8,7 +8,7 @@ import os
 import sys
 
 MODES = ("func", "shift", "capture")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 PRE_TREE = ("floorplan", "scan", "placed", "groute")
 PRE_TREE_NOTE = ("That stage has no clock tree, so each top clock is one unbuffered net and its propagated\n"
                  "arrivals run to nanoseconds.")
@@ -122,7 +122,7 @@ def hold_report(results, out, stage):
     lines.append("Hold by mode")
     lines.append("============")
     lines.append("")
-    lines.append("Hold slack of each level in every mode at the slow and fast corners, clocks propagated, with the")
+    lines.append("Hold slack of each level in every mode at the SS, TT and FF corners, clocks propagated, with the")
     lines.append("5% derates of the constraints. The tile is timed alone from its final netlist and SPEF under its own")
     lines.append("constraints, the top with the tiles as their timing views, and the unit flat with every tile from")
     lines.append("its netlist and SPEF. WNS and TNS are in ps.")

@@ -23,35 +23,60 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # Slack by end
-# The route stage's repair pads hold on global routes by the layout tools' timing, which reads the lane
-# inputs' hold at the fast corner up to 40 ps short of sign-off's single-corner timing of the extracted
-# wires (run top-h19), and each buffer there costs about 30 ps of setup at the slow corner. The measure
-# sessions time the routed top as sign-off does, one mode and corner a session: setup at SS and hold at FF,
-# each end's worst slack in ps, and the delay of every hold buffer at FF.
-set eco_bound {SS 400.0 FF 100.0}
-set hold_slack  {}
-set setup_slack {}
+# The route stage's repair pads hold on global routes by the layout tools' timing of both corners in one
+# session, which reads the lane inputs' hold at the fast corner up to 40 ps short of sign-off's
+# single-corner timing of the extracted wires (run top-h19), and each buffer there costs about 30 ps of
+# setup at the slow corner. The measure sessions time the routed top as sign-off does, one mode and corner
+# a session, with the budgets' reference that sign-off takes: hold at SS, TT and FF and setup at SS, each
+# end's worst slack in ps, and the delay of every hold buffer at each corner.
+set eco_corners {SS TT FF}
+set eco_bound   {setup 5000.0 hold 100.0}
+set hold_slack   {}
+set setup_slack  {}
 set buffer_delay {}
 foreach file [lsort [glob $build/eco/slack_*.tsv]] {
     set corner [lindex [split [file rootname [file tail $file]] _] end]
+    if {$corner ni $eco_corners} { error "eco: $file is of no corner that the ECO takes" }
     set channel [open $file]
     foreach line [split [read $channel] "\n"] {
+        if {$line eq ""} continue
         lassign [split $line "\t"] kind name value
-        if {$kind eq "end"} {
-            set table [expr {$corner eq "SS" ? "setup_slack" : "hold_slack"}]
-            if {![dict exists [set $table] $name] || $value < [dict get [set $table] $name]} { dict set $table $name $value }
-        } elseif {$kind eq "buffer" && $corner eq "FF"} {
-            if {![dict exists $buffer_delay $name] || $value > [dict get $buffer_delay $name]} { dict set buffer_delay $name $value }
+        switch -- $kind {
+            setup {
+                if {![dict exists $setup_slack $name] || $value < [dict get $setup_slack $name]} {
+                    dict set setup_slack $name $value
+                }
+            }
+            hold {
+                if {![dict exists $hold_slack $corner $name] || $value < [dict get $hold_slack $corner $name]} {
+                    dict set hold_slack $corner $name $value
+                }
+            }
+            buffer {
+                if {![dict exists $buffer_delay $corner $name] || $value > [dict get $buffer_delay $corner $name]} {
+                    dict set buffer_delay $corner $name $value
+                }
+            }
+            default { error "eco: unread line in $file: $line" }
         }
     }
     close $channel
 }
-if {![dict size $hold_slack] || ![dict size $setup_slack]} { error "eco: no slack read from $build/eco" }
-proc slack_of {table name} {
-    global eco_bound
-    upvar #0 $table values
-    if {[dict exists $values $name]} { return [dict get $values $name] }
-    return [dict get $eco_bound [expr {$table eq "setup_slack" ? "SS" : "FF"}]]
+foreach corner $eco_corners {
+    if {![dict exists $hold_slack $corner] || ![dict exists $buffer_delay $corner]} {
+        error "eco: no hold slack or buffer delay read at $corner from $build/eco"
+    }
+}
+if {![dict size $setup_slack]} { error "eco: no setup slack read from $build/eco" }
+proc setup_of {name} {
+    global setup_slack eco_bound
+    if {[dict exists $setup_slack $name]} { return [dict get $setup_slack $name] }
+    return [dict get $eco_bound setup]
+}
+proc hold_of {corner name} {
+    global hold_slack eco_bound
+    if {[dict exists $hold_slack $corner $name]} { return [dict get $hold_slack $corner $name] }
+    return [dict get $eco_bound hold]
 }
 
 # The end's input pin in the database, from its timing name
@@ -74,14 +99,15 @@ global_route -start_incremental -allow_congestion
 set touched {}
 
 # Hold buffers taken out
-# A hold buffer goes where an end that it feeds misses setup at SS and every end that it feeds keeps the
-# margin over its hold slack at FF, the least over the modes, without it. The ends are found forward from
-# the buffer through the logic, so that buffers ahead of a port's input buffer or of a gate count too: the
-# route stage's five hold buffers between issue_valid and its input buffer cost 205 ps at SS in run top-h23,
-# where a walk back from each end through single-load buffers stopped at the gate ahead of the register.
-# A buffer whose logic reaches more than eco_cone_limit ends, or one that drives a port, stays.
+# A hold buffer goes where every end that its logic reaches keeps the margin over its hold slack at every
+# corner without it, the least over the modes. The route stage pads hold on both corners in one session
+# and on global routes, so sign-off's timing needs fewer of its buffers. Buffers ahead of ends that miss
+# setup at SS are taken first, worst first. The ends are found forward from the buffer through the logic,
+# so that buffers ahead of a port's input buffer or of a gate count too: the route stage's five hold buffers
+# between issue_valid and its input buffer cost 205 ps at SS in run top-h23, where a walk back from each end
+# through single-load buffers stopped at the gate ahead of the register. A buffer whose logic reaches more
+# than eco_cone_limit ends, or one that drives a port, stays.
 set eco_hold_margin  4.0
-set eco_setup_short  0.0
 set eco_cone_limit   32
 
 # The timing names of the ends that a net reaches through the logic, or "over" beyond the limit
@@ -116,22 +142,25 @@ proc fanout_ends {net limit} {
 set cones {}
 foreach buffer [$block getInsts] {
     set label [$buffer getName]
-    if {![string match hold* $label] || ![dict exists $buffer_delay $label]} continue
+    if {![string match hold* $label] || ![dict exists $buffer_delay FF $label]} continue
     set output [[$buffer findITerm Y] getNet]
     if {$output eq "NULL" || [llength [$output getBTerms]]} continue
     set ends [fanout_ends $output $eco_cone_limit]
     if {$ends eq "over" || ![llength $ends]} continue
-    set worst [tcl::mathfunc::min {*}[lmap name $ends { slack_of setup_slack $name }]]
-    if {$worst >= $eco_setup_short} continue
-    lappend cones [list $worst $label $ends]
+    set worst [tcl::mathfunc::min {*}[lmap name $ends { setup_of $name }]]
+    lappend cones [list [expr {min($worst, 0.0)}] $label $ends]
 }
 
 set removed 0
 foreach cone [lsort -real -index 0 [lsort -index 1 $cones]] {
     lassign $cone worst label ends
-    set delay [dict get $buffer_delay $label]
     set keeps 1
-    foreach name $ends { if {[slack_of hold_slack $name] - $delay < $eco_hold_margin} { set keeps 0; break } }
+    foreach corner $eco_corners {
+        if {![dict exists $buffer_delay $corner $label]} { set keeps 0; break }
+        set delay [dict get $buffer_delay $corner $label]
+        foreach name $ends { if {[hold_of $corner $name] - $delay < $eco_hold_margin} { set keeps 0; break } }
+        if {!$keeps} break
+    }
     if {!$keeps} continue
     set buffer [$block findInst $label]
     set output [[$buffer findITerm Y] getNet]
@@ -145,26 +174,116 @@ foreach cone [lsort -real -index 0 [lsort -index 1 $cones]] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     dict set touched [$input getName] 1
-    foreach name $ends { dict set hold_slack $name [expr {[slack_of hold_slack $name] - $delay}] }
+    foreach corner $eco_corners {
+        set delay [dict get $buffer_delay $corner $label]
+        foreach name $ends { dict set hold_slack $corner $name [expr {[hold_of $corner $name] - $delay}] }
+    }
     incr removed
 }
 puts "eco: $removed hold buffers taken out"
 
-# Hold buffers put in
-# Ends that miss hold at FF get buffers of the tile ECO's cell ahead of their pin, where setup at SS
-# covers them; an output port gets them after its driver.
-set eco_hold_cell    BUFx2_ASAP7_75t_R
-set eco_hold_step    10.0
-set eco_setup_step   32.0
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# Output chains rebuilt
+# An output port whose setup at SS misses, reached from its driver through a chain of more buffers than
+# repeaters every eco_repeater_pitch would need, gets that chain replaced by such repeaters on a straight
+# line from the driver to the port's buffer, which stays. The route stage's repair strung 50 buffers of the
+# smallest size, one every 15 um, between tile 5's scan output and scan_out[65] (run top-h25): 1.87 ns at
+# SS. Hold buffers in a chain end it.
+set eco_setup_margin   20.0
+set eco_repeater_cell  BUFx4f_ASAP7_75t_L
+set eco_repeater_pitch 80.0
+set dbu [$block getDbUnitsPerMicron]
+proc is_buffer {inst} { expr {[regexp {^BUF} [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} }
+proc term_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set rebuilt 0
+foreach port [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set name [$port getName]
+    if {[setup_of $name] >= $eco_setup_margin} continue
+    set driver [net_driver [$port getNet]]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    set port_buffer [$driver getInst]
+    set chain {}
+    set wire [[$port_buffer findITerm A] getNet]
+    while {$wire ne "NULL" && ![llength [$wire getBTerms]] && [llength [$wire getITerms]] == 2} {
+        set source [net_driver $wire]
+        if {$source eq "NULL" || ![is_buffer [$source getInst]]} break
+        lappend chain [$source getInst]
+        set wire [[[$source getInst] findITerm A] getNet]
+    }
+    if {$wire eq "NULL" || ![llength $chain]} continue
+    set source [net_driver $wire]
+    if {$source eq "NULL"} continue
+    lassign [term_center $source] x0 y0
+    lassign [term_center [$port_buffer findITerm A]] x1 y1
+    set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    set count [expr {max(0, int(ceil($length / $eco_repeater_pitch)) - 1)}]
+    if {[llength $chain] <= $count + 1} continue
+    # The chain out, the port's buffer on the driver's net
+    set inner {}
+    foreach inst $chain { lappend inner [[$inst findITerm Y] getNet] }
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $wire
+    foreach inst $chain { odb::dbInst_destroy $inst }
+    foreach net $inner { odb::dbNet_destroy $net }
+    dict set touched [$wire getName] 1
+    # Repeaters from the port's buffer back to the driver, each put in ahead of the one after it
+    set next $port_buffer
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set x [expr {($x0 + ($x1 - $x0) * $index / ($count + 1.0)) / $dbu}]
+        set y [expr {($y0 + ($y1 - $y0) * $index / ($count + 1.0)) / $dbu}]
+        insert_buffer -buffer_cell $eco_repeater_cell -load_pins [get_pins "[$next getName]/A"] \
+            -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater_net
+        set next [[net_driver [[$next findITerm A] getNet]] getInst]
+    }
+    puts [format "eco: %s: %d buffers over %.0f um replaced by %d repeaters" $name [llength $chain] $length $count]
+    incr rebuilt
+}
+puts "eco: $rebuilt output chains rebuilt"
+
+# Hold buffers put in
+# Ends that miss hold at any corner get buffers of the tile ECO's cell ahead of their pin, as many as the
+# worst corner asks at that cell's delay there; an output port gets them after its driver. A chain of them
+# at a pin drives no more than the next buffer's input, so the delay taken is the 20th percentile over the
+# routed top's buffers of that cell: with the median, chains of about 28 buffers on the scan inputs came
+# out up to 12 ps short at FF. Setup at SS pays about eco_setup_step a buffer; an end
+# whose setup cannot pay for all of them gets those that it can pay for, keeping eco_setup_keep.
+set eco_hold_cell    BUFx2_ASAP7_75t_R
+set eco_setup_step   32.0
+set eco_setup_keep   10.0
+set eco_hold_step    {}
+foreach corner $eco_corners {
+    set delays {}
+    dict for {label delay} [dict get $buffer_delay $corner] {
+        set inst [$block findInst $label]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $eco_hold_cell && $delay > 0.0} { lappend delays $delay }
+    }
+    if {[llength $delays] < 100} { error "eco: only [llength $delays] buffers of $eco_hold_cell timed at $corner" }
+    set delays [lsort -real $delays]
+    dict set eco_hold_step $corner [lindex $delays [expr {[llength $delays] / 5}]]
+    puts [format "eco: %s takes %.2f ps at %s (20th percentile of %d)" $eco_hold_cell \
+              [dict get $eco_hold_step $corner] $corner [llength $delays]]
+}
+set missing {}
+foreach corner $eco_corners {
+    dict for {name hold} [dict get $hold_slack $corner] {
+        if {$hold >= $eco_hold_margin - 2.0} continue
+        set count [expr {int(ceil(($eco_hold_margin - $hold) / [dict get $eco_hold_step $corner]))}]
+        if {![dict exists $missing $name] || $count > [dict get $missing $name]} { dict set missing $name $count }
+    }
+}
 set short {}
-dict for {name hold} $hold_slack {
-    if {$hold >= $eco_hold_margin - 2.0} continue
-    set count [expr {int(ceil(($eco_hold_margin - $hold) / $eco_hold_step))}]
-    if {[slack_of setup_slack $name] < $count * $eco_setup_step} {
-        lappend short $name
-        continue
+foreach name [lsort [dict keys $missing]] {
+    set count [dict get $missing $name]
+    set affordable [expr {max(0, int(floor(([setup_of $name] - $eco_setup_keep) / $eco_setup_step)))}]
+    if {$affordable < $count} {
+        lappend short [list $name $count $affordable]
+        set count $affordable
     }
     set port [get_ports -quiet $name]
     for {set index 0} {$index < $count} {incr index} {
@@ -178,14 +297,17 @@ dict for {name hold} $hold_slack {
     }
 }
 set added {}
-foreach inst [$block getInsts] { if {![dict exists $before [$inst getName]]} { lappend added $inst } }
-puts "eco: [llength $added] hold buffers put in, [llength $short] ends without setup slack for them"
-foreach name $short { puts "eco: hold miss left at $name" }
+set is_added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend added $inst; dict set is_added [$inst getName] 1 }
+}
+puts "eco: [llength $added] cells put in, hold buffers for [dict size $missing] ends, [llength $short] of them without setup slack for all"
+foreach item $short { puts "eco: hold miss left at [lindex $item 0], [lindex $item 2] of [lindex $item 1] buffers" }
 
 # New cells placed around the others
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $is_added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/common/kit.tcl
+source flow/top/hard_blocks.tcl
 set build  $::env(BUILD)
 set mode   $::env(MODE)
 set corner $::env(CORNER)
@@ -22,19 +23,32 @@ read_sdc constraints/scilla_vsu_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/route.spef
 
-# Ends within reach of an ECO
-# Setup at the slow corner and hold at the fast one, each end once with its worst slack in ps. Ends that
-# are not listed have more slack than the bound.
-set side  [expr {$corner eq "SS" ? "max" : "min"}]
-set bound [expr {$corner eq "SS" ? 400.0 : 100.0}]
-file mkdir $build/eco
-set out [open $build/eco/slack_${mode}_${corner}.tsv w]
-foreach path_end [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-                      -slack_max $bound] {
-    puts $out [format "end\t%s\t%.2f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+# The budgets' reference of each clock, as sign-off takes it: a top register, or the bare edge of a clock
+# that reaches only tiles
+foreach clock [lsort [array names budget_reference]] {
+    set words $budget_reference($clock)
+    set at [lsearch $words -reference_pin]
+    puts "eco_measure: $clock counts from [expr {$at < 0 ? {its bare edge} : [get_full_name [lindex $words $at+1]]}]"
 }
 
-# Hold buffers and their delay at this corner
+# Ends within reach of an ECO
+# Hold at every corner, as sign-off checks it, and setup at SS, each end once with its worst slack in ps.
+# Setup is listed for every end up to the longest test period, since a port in test can take many hold
+# buffers; hold ends that are not listed have more slack than the bound.
+set sides [expr {$corner eq "SS" ? {min max} : {min}}]
+file mkdir $build/eco
+set out [open $build/eco/slack_${mode}_${corner}.tsv w]
+foreach side $sides {
+    set kind  [expr {$side eq "max" ? "setup" : "hold"}]
+    set bound [expr {$side eq "max" ? 5000.0 : 100.0}]
+    foreach path_end [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                          -slack_max $bound] {
+        puts $out [format "%s\t%s\t%.2f" $kind [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+    }
+}
+
+# Hold buffers and their least delay at this corner
+set side min
 foreach cell [get_cells -quiet hold*] {
     set input  [get_pins -of_objects $cell -filter "direction == input"]
     set output [get_pins -of_objects $cell -filter "direction == output"]
