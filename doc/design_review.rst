@@ -131,16 +131,15 @@ floorplan, S9 from its first routed run, and S10 from the study of S7.
        constraints add as uncertainty on every path between pair clocks.
        The requirements ask only that capture pulse all four clocks
        together, so 100 ps is not designed out.
-     - Flat timing of capture at FF on run top-h25, with the 20 ps as
-       uncertainty: the links between pairs miss hold by up to 12.5 ps
-       (tile 6 to tile 5), so they hold about 7.5 ps of skew and 100 ps
-       would break them by about 92 ps; the hold ECO padded most links
-       but left those whose setup at SS could not pay for the buffers.
-       Sign-off's timing of the same layout on the tiles' views reads
-       links between pairs at up to -53.8 ps in capture. The finding is
-       open, with rows in ``signoff/pending`` (``scilla_vsu_flat_hold``
-       and the capture hold items). Clocking every pair from
-       ``shift_clk0`` in capture would design the case out; it is not
+     - Flat timing of capture at FF on run top-h26, with the 20 ps as
+       uncertainty: the links between pairs meet hold by 26.5 ps at the
+       least (tile 4 to tile 3), so they hold about 46.5 ps of skew, and
+       100 ps would break them by about 53.5 ps. The hold ECO pads them on
+       the tiles' views at every corner; sign-off's timing of the same
+       layout reads one link 1.2 ps short at TT in capture. The finding is
+       open, with rows in ``signoff/pending`` (the capture hold items).
+       Clocking every pair from ``shift_clk0`` in capture would design the
+       case out and take most of the ECO's hold buffers away; it is not
        done.
    * - S3
      - Slide down by 128 at SEW 64: the alignment rule and the zero rule

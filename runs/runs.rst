@@ -71,12 +71,14 @@ top-h24a   a239104+    scilla_vsu  final       -284.4    -880,371     -13.2     
 top-h24b   a239104     scilla_vsu  hold ECO    \-        \-           \-        \-        0            \-
 top-h24    e33615c     scilla_vsu  final       -262.8    -1,024,678   -11.9     27        0            12,275 own
 top-h25    8231119     scilla_vsu  final       -315.4    -866,841     -7.0      22        0            12,187 own
+top-h26a   223ec98+    scilla_vsu  final       \-        \-           \-        22        0            11,890 own
+top-h26    223ec98     scilla_vsu  final       -317.0    -854,324     -6.5      22        0            11,918 own
 =========  ==========  ==========  ==========  ========  ===========  ========  ========  ===========  ==============
 
 The records of these runs are ``tile-synthesis.rst``, ``tile-placement.rst``,
 ``tile-route.rst``, ``tile-hold.rst``, ``tile-links.rst``, ``top-p1.rst``,
 ``top-closure.rst``, ``top-back-end.rst``, ``top-revb.rst``,
-``tile-grid.rst``, ``repairs.rst``, ``top-clocks.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
+``tile-grid.rst``, ``repairs.rst``, ``top-clocks.rst``, ``top-eco.rst`` and ``signoff.rst``. A commit with a plus sign means that commit's sources with
 the settings of the run's record, which the next commit changed; a minus sign, a commit that a later one took back.
 Run top-h22a is commit 6c7cefa's flow on the RTL before the repairs (``repairs.rst``). Runs tile-b9 and top-h22 were
 built again from commit af861fb on another machine at eight threads and gave the same figures
@@ -84,5 +86,7 @@ built again from commit af861fb on another machine at eight threads and gave the
 5% derates (``signoff.rst``, section 17), on the tile of tile-b9, which the same machine built again with the
 same figures. Runs top-h24a to top-h25 balance the top's trees on global routes and again in test
 (``top-clocks.rst``): top-h24a is commit a239104's flow with the settings of its record, top-h24b was stopped
-after its hold ECO, and top-h25 is the top that the committed files build. The
+after its hold ECO, and top-h25 is the last of them. Runs top-h26a and top-h26 are top-h25's routed database through a hold ECO timed as
+sign-off times it (``top-eco.rst``): top-h26a is commit 223ec98's flow with the median buffer delay of its
+record, whose flow timing was written over by the next run before it was read, and top-h26 is the top that the committed files build. The
 testbench's mutant and coverage runs are recorded in ``bench-mutants.rst``.
