@@ -1,18 +1,20 @@
 name,figure,value
-scilla_vsu,bench_far_register_cycles,21.2
+scilla_vsu,bench_boundary_latency,13
+scilla_vsu,bench_far_register_cycles,22.5
 scilla_vsu,bench_first_word_latency,14
+scilla_vsu,bench_group_register_cycles,4
 scilla_vsu,bench_register_cycles,4
-scilla_vsu,cell_area_um2,12353.3
-scilla_vsu,core_area_um2,257130
-scilla_vsu,die_area_um2,257405
+scilla_vsu,cell_area_um2,11918.3
+scilla_vsu,core_area_um2,258161
+scilla_vsu,die_area_um2,258436
 scilla_vsu,excepted_endpoints,476
 scilla_vsu,exceptions,18
-scilla_vsu,hold_slack_ns,-0.086145
+scilla_vsu,hold_slack_ns,-0.021025
 scilla_vsu,max_delays_ns,5.68
 scilla_vsu,period_ns,0.68
-scilla_vsu,power_mw,357.214
-scilla_vsu,setup_slack_ns,-1.05731
-scilla_vsu,synth_cells,9186
+scilla_vsu,power_mw,353.787
+scilla_vsu,setup_slack_ns,-0.147973
+scilla_vsu,synth_cells,9176
 scilla_vsu,timed_endpoints,86836
 scilla_vsu,wire_length_um,2.13731e+06
 vsu_tile,bench_boundary_latency,13
